@@ -115,8 +115,20 @@ register clock pin. The func mode gives clk_core and clk_cfg, and the shift
 mode gives each shift phase. clk_cfg's source latency stands for the clock
 generator's spread and is set to zero. The slice run writes its own range of
 latencies, which the top run adds to the latency at each slice's clock pin so
-that slice sinks are included. The skew between clk_core and clk_cfg is the
-worst pair of registers across the two domains.
+that slice sinks are included. With a routed database it reads the
+extracted SPEF given in ``CHECK_SPEF``, and placement parasitics otherwise.
+
+The skew between clk_core and clk_cfg is taken over the register pairs that
+a timing path joins across the two domains, in both directions: the capture
+arrival less the launch arrival, with a slice's inner range of latencies
+added where the path ends or starts at a slice pin. Scan inputs (SCD, SCE and
+the slices' scan_in pins) capture only in shift mode, where one phase clock
+drives both registers, and a clock gate's enable check sits inside the tree
+at its branch root; neither counts as a crossing, and sign-off times both.
+A func run that finds no crossing path at the top fails. Until run r14 the
+check took the worst pair of any two registers of the two domains, crossing
+or not (0.655 ns on the r12 tree); over crossing pairs the same tree gave
+0.454 ns.
 
 2.6 Flat timing
 ---------------

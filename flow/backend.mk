@@ -139,7 +139,7 @@ $(TOP)/groute_final.stamp: $(TOP)/cts.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) fl
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/groute_final.odb: $(TOP)/groute_final.stamp
-	$(call run_stage,srch_top,top_route,$(TOP_SDC),$(TOP_ENV) ROUTE_STAGE=global)
+	$(call run_stage,srch_top,top_route,$(TOP_SDC),$(TOP_ENV) ROUTE_STAGE=global QT_QPA_PLATFORM=offscreen)
 	@mv $(TOP)/logs/top_route.log $(TOP)/logs/top_groute.log
 
 $(TOP)/routed.stamp: $(TOP)/groute_final.odb $(TOP_BACKEND_SETTINGS) flow/scripts/top_route.tcl FORCE

@@ -13,6 +13,8 @@ export SLICE_GAP_MAX       = 40.0
 export SLICE_ORIENT_SOUTH  = R0
 export SLICE_ORIENT_NORTH  = MX
 export MACRO_HALO          = 4.0
+# rows between each spine macro and the slices beside it
+export MACRO_CHANNEL       = 30.0
 export CORE_UTILIZATION_MAX = 70
 export PIN_SIDES           = fe_* left axi_* right rpt_* right tap_* bottom scan_* bottom clk_* bottom rst_* bottom
 export CENTRE_PINS         = clk_* rst_*
@@ -53,7 +55,7 @@ export M5_PITCH            = 20.0
 # =============================================================================
 # Placement
 # =============================================================================
-export PLACE_DENSITY       = 0.75
+export PLACE_DENSITY       = 0.68
 export OR_SEED             = 1
 export SETUP_MARGIN        = 0.1
 export LAYER_ADJUST        = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -317,6 +317,15 @@ def probe_module(text, module, resets, clocks, slice_probes=None):
             + body + text[body_end:])
 
 
+# An SRAM drives only its read data; the kit Liberty read above holds the
+# standard cells alone. The top's buffer SRAMs need this as the slice's do.
+def add_macro_outputs(modules, outputs):
+    for module in modules.values():
+        for master, name, pins in module.instances:
+            if MACRO.match(master) and master not in outputs:
+                outputs[master] = {p for p in pins if p.startswith("A_DOUT")}
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         fail("usage: check_scan.py LEVEL WORK_DIR NETLIST [SLICE_NETLIST]")
@@ -336,10 +345,7 @@ def main():
     slice_modules = read_netlist(slice_path)
     if BLOCK not in slice_modules:
         fail(f"module {BLOCK} not in {slice_path}")
-    for module in slice_modules.values():
-        for master, name, pins in module.instances:
-            if MACRO.match(master) and master not in outputs:
-                outputs[master] = {p for p in pins if p.startswith("A_DOUT")}
+    add_macro_outputs(slice_modules, outputs)
     slice_level = Level(slice_modules[BLOCK], outputs, {})
     slice_chains = trace_level(slice_level, 4)
     slice_probe = first_ungated_flop(slice_level, slice_chains[0], "port", r"^clk$")
@@ -357,6 +363,7 @@ def main():
         top_modules = read_netlist(netlist)
         if "srch_top" not in top_modules:
             fail(f"module srch_top not in {netlist}")
+        add_macro_outputs(top_modules, outputs)
         blocks = {BLOCK: slice_modules[BLOCK]}
         top_level = Level(top_modules["srch_top"], outputs, blocks)
         chains = trace_level(top_level, 16, slice_chains)

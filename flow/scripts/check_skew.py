@@ -37,17 +37,20 @@ def latencies(level, mode, database, slice_lib, work):
 
     sinks = {}
     blocks = {}
+    crossings = []
     tree = None
     with open(log) as handle:
         for line in handle:
             fields = line.split()
-            if not fields or fields[0] not in ("TREE", "SINK", "BLOCK"):
+            if not fields or fields[0] not in ("TREE", "SINK", "BLOCK", "CROSS"):
                 if re.match(r"\[(ERROR|WARNING STA-\d+)\]|Error", line):
                     fail(f"{mode}: {line.strip()}")
                 continue
             try:
                 if fields[0] == "TREE":
                     tree = int(fields[1])
+                elif fields[0] == "CROSS":
+                    crossings.append((fields[1], fields[2], fields[3], fields[4], float(fields[5])))
                 elif fields[0] == "SINK":
                     sinks.setdefault(fields[1], []).append((float(fields[3]), fields[2]))
                 else:
@@ -58,7 +61,7 @@ def latencies(level, mode, database, slice_lib, work):
         fail(f"{mode}: no clock tree buffers in {database}")
     if not sinks:
         fail(f"{mode}: no register clock pins found")
-    return sinks, blocks
+    return sinks, blocks, crossings
 
 
 # =============================================================================
@@ -91,7 +94,11 @@ failed = False
 ranges = {}
 print(f"{'mode':<6} {'clock':<11} {'sinks':>6} {'min ns':>7} {'max ns':>7} {'skew ns':>8} {'limit':>6}")
 for mode in ("func", "shift"):
-    sinks, blocks = latencies(level, mode, database, slice_lib, work)
+    sinks, blocks, found = latencies(level, mode, database, slice_lib, work)
+    if mode == "func":
+        crossings = found
+    if mode == "func":
+        func_sinks, func_blocks = sinks, blocks
     for clock, pins in blocks.items():
         low, high = inner["func" if mode == "func" else "shift"]
         for latency, name in pins:
@@ -120,14 +127,57 @@ for mode in ("func", "shift"):
         with open(f"{work}/latency.txt", "a" if mode == "shift" else "w") as handle:
             handle.write(f"{mode} {ranges[clock][0]:.4f} {ranges[clock][1]:.4f}\n")
 
-# Worst pair of registers across the two domains
+# Skew across the two domains, over the register pairs that a crossing path
+# joins: capture arrival less launch arrival, with a slice's inner range
+# added where the path ends or starts inside a slice.
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0]
+
+arrivals = {}
+for clock, pins in func_sinks.items():
+    for latency, name in pins:
+        if name.endswith(" inside"):
+            continue
+        arrivals[instance_of(name)] = latency
+for clock, pins in func_blocks.items():
+    low, high = inner["func"]
+    for latency, name in pins:
+        arrivals[name] = (latency + low, latency + high)
+
+def spread(instance):
+    value = arrivals.get(instance)
+    if value is None:
+        fail(f"crossing register {instance} has no clock arrival")
+    return value if isinstance(value, tuple) else (value, value)
+
 for first, second in PAIRS:
-    if first not in ranges or second not in ranges:
+    # A scan input captures only with its scan enable high, in shift mode,
+    # where both registers take the same phase clock; it is no crossing, and
+    # nor is a slice's scan input.
+    # A clock gate's enable check sits at the root of its branch, inside
+    # the tree: skew counts between registers, as in each domain above, and
+    # sign-off times the gating check itself.
+    pairs = [c for c in crossings if {c[0], c[1]} == {first, second}
+             and not re.search(r"/(SCD|SCE|GATE|scan_in\[\d+\])$", c[3])]
+    if not pairs:
+        if first in ranges and second in ranges:
+            fail(f"no crossing path found between {first} and {second}")
         continue
-    skew = max(ranges[first][1] - ranges[second][0], ranges[second][1] - ranges[first][0])
-    print(f"func   {first}/{second} worst pair {skew:.3f} ns, limit {CROSS:.2f}")
-    if skew > CROSS:
-        print(f"SKEW FAIL  {first} against {second}: {skew:.3f} ns")
+    worst = (0.0, None)
+    for launch_clock, capture_clock, start, end, capture in pairs:
+        # The capture arrival is the path's own, at a register, a clock gate
+        # or a slice's clock pin.
+        start_low, start_high = spread(instance_of(start))
+        end_low, end_high = capture, capture
+        if isinstance(arrivals.get(instance_of(end)), tuple):
+            end_low, end_high = capture + inner["func"][0], capture + inner["func"][1]
+        for skew in (end_high - start_low, end_low - start_high):
+            if abs(skew) > abs(worst[0]):
+                worst = (skew, f"{start} to {end}")
+    print(f"func   {first}/{second} {len(pairs)} crossing paths, worst skew {worst[0]:+.3f} ns "
+          f"({worst[1]}), limit {CROSS:.2f}")
+    if abs(worst[0]) > CROSS:
+        print(f"SKEW FAIL  {first} against {second}: {worst[0]:+.3f} ns on {worst[1]}")
         failed = True
 
 if failed:

@@ -73,3 +73,14 @@ if { $level == "srch_top" } {
     }
   }
 }
+
+# Register pairs that exchange data across clk_core and clk_cfg: the skew
+# that counts between the two trees is the one that a crossing path sees.
+if { $mode == "func" && [llength [get_clocks -quiet clk_cfg]] > 0 } {
+  foreach { from to } { clk_core clk_cfg clk_cfg clk_core } {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                    -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      puts "CROSS $from $to [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr { [$path target_clk_delay] * 1e9 }]"
+    }
+  }
+}

@@ -59,32 +59,42 @@ if { $level == "srch_top" } {
 # Placement buffers the reset nets as chains of small buffers, eight loads
 # a stage, which the capture mode's 3.39 ns bound on the reset bypass does
 # not allow (0.35 ns a stage). Every buffer between a register's reset pin
-# and the reset driver takes the 8x size.
-set reset_buffer  [[ord::get_db] findMaster sg13g2_buf_8]
-set reset_buffers 0
-set visited [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm RESET_B]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    continue
-  }
-  set net [$iterm getNet]
-  while { $net != "NULL" && ![dict exists $visited [$net getName]] } {
-    dict set visited [$net getName] 1
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver [$candidate getInst]
+# and the reset driver takes the 8x size; the walk goes on through buffers
+# that are already 8x or larger. Repair buffers the reset nets again: in run
+# r11 repair_design put a 1x buffer at 1.44 ns of slew above 208 registers,
+# so the walk runs once more after each repair.
+proc upsize_reset_tree { } {
+  set block [ord::get_db_block]
+  set reset_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized 0
+  set visited [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { $net != "NULL" && ![dict exists $visited [$net getName]] } {
+      dict set visited [$net getName] 1
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+        }
       }
+      if { $driver == "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> size] } {
+        break
+      }
+      if { $size < 8 } {
+        $driver swapMaster $reset_buffer
+        incr resized
+      }
+      set net [[$driver findITerm A] getNet]
     }
-    if { $driver == "NULL" || ![regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]] } {
-      break
-    }
-    $driver swapMaster $reset_buffer
-    incr reset_buffers
-    set net [[$driver findITerm A] getNet]
   }
+  return $resized
 }
+set reset_buffers [upsize_reset_tree]
 puts "reset tree buffers resized: $reset_buffers"
 
 # Long nets across the table bar and the spine exceed the slew and capacitance limits only
@@ -94,43 +104,47 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # What it leaves is mended by hand: a weak driver over its capacitance limit
 # takes the next size, and a table pin over its slew limit gets a buffer of
-# its own beside it.
-with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
-set section     ""
-set pin_buffers 0
-set cap_buffers 0
-foreach line [split $violations "\n"] {
-  if { [regexp {^max (slew|capacitance)} $line -> section] } {
-    continue
-  }
-  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
-    continue
-  }
-  set pin  [get_pins $name]
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set master [[$inst getMaster] getName]
-  if { $section == "capacitance" } {
-    # The limit is the SDC's 300 fF, which a stronger driver does not
-    # raise: the driver gets a buffer beside it that takes all its loads.
-    set loads {}
-    foreach iterm [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
+# its own beside it. Hold repair adds loads to nets that were under their
+# limit (run r11 left one register output at 320 fF), so the mend runs again
+# after it.
+set ::pin_buffers 0
+set ::cap_buffers 0
+proc mend_electrical { } {
+  with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+  set section ""
+  foreach line [split $violations "\n"] {
+    if { [regexp {^max (slew|capacitance)} $line -> section] } {
+      continue
     }
-    lassign [$inst getLocation] x y
-    incr cap_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -buffer_name load_split_buffer_$cap_buffers -net_name load_split_net_$cap_buffers \
-      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
-  } elseif { $section == "slew" && [[$inst getMaster] isBlock] } {
-    set box [[$inst findITerm [lindex [split $name /] end]] getBBox]
-    incr pin_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-      -buffer_name table_pin_buffer_$pin_buffers -net_name table_pin_net_$pin_buffers \
-      -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]]
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin  [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $section == "capacitance" } {
+      # The limit is the SDC's 300 fF, which a stronger driver does not
+      # raise: the driver gets a buffer beside it that takes all its loads.
+      set loads {}
+      foreach iterm [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [$inst getLocation] x y
+      incr ::cap_buffers
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -buffer_name load_split_buffer_$::cap_buffers -net_name load_split_net_$::cap_buffers \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+    } elseif { $section == "slew" && [[$inst getMaster] isBlock] } {
+      set box [[$inst findITerm [lindex [split $name /] end]] getBBox]
+      incr ::pin_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -buffer_name table_pin_buffer_$::pin_buffers -net_name table_pin_net_$::pin_buffers \
+        -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]]
+    }
   }
 }
+mend_electrical
 
 # A register that the tree hangs on a trunk net sees the trunk's slow edge at
 # its clock pin. Over 250 ps at the slow corner it gets a leaf buffer of its
@@ -146,10 +160,17 @@ foreach pin [sta::all_registers -clock_pins] {
       -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
   }
 }
-puts "table pin buffers: $pin_buffers, load split buffers: $cap_buffers, clock pin buffers: $leaf_buffers"
+puts "table pin buffers: $::pin_buffers, load split buffers: $::cap_buffers, clock pin buffers: $leaf_buffers"
 
+# Sign-off found 0.049 ns of fast-corner hold missing on a path that this
+# stage had passed at a margin of 0.08 ns (run r11), so the margin is 0.13.
+puts "reset tree buffers resized after repair_design: [upsize_reset_tree]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold  -hold_margin  0.08 -verbose
+puts "reset tree buffers resized after setup repair: [upsize_reset_tree]"
+repair_timing -hold  -hold_margin  0.13 -verbose
+puts "reset tree buffers resized after hold repair: [upsize_reset_tree]"
+mend_electrical
+puts "after hold repair: table pin buffers $::pin_buffers, load split buffers $::cap_buffers"
 
 set changed {}
 set held    {}
@@ -199,8 +220,9 @@ if { [dict size $nets] > 0 } {
     -or_seed    $flow_setting(OR_SEED) \
     -verbose 1
 
-  # Rerouted nets can break the antenna rules again.
-  if { [check_antennas] > 0 } {
+  # Rerouted nets can break the antenna rules again. One round of repair
+  # left one net at a ratio of 308 in run r14, so up to three are run.
+  for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
     repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
     detailed_route \
       -output_drc $build_dir/reports/eco_drc.rpt \

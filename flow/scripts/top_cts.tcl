@@ -68,8 +68,9 @@ detailed_placement
 # =============================================================================
 # The builder's own balancing leaves clk_core's registers spread over about
 # 1.1 ns and the slices' registers early. Early subtrees are padded into a
-# window of 0.68 ns below the latest sink; the slice's own registers spread
-# over 0.65 ns, which leaves little room around them.
+# window of 0.62 ns below the latest sink; the slice's own registers spread
+# over 0.5 ns, which leaves little room around them. The window of 0.68 ns
+# in run r12 gave 0.826 ns of skew with the slices' registers in.
 source [file dirname [info script]]/clock_balance.tcl
 set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
@@ -77,37 +78,67 @@ foreach clock [all_clocks] {
 }
 set slice_insertion [view_insertion $::env(SLICE_VIEWS)/srch_slice_slow.lib]
 puts "slice insertion at the slow corner: $slice_insertion"
-set padding [balance_clock clk_core 0.68 $slice_insertion 0.125]
+set padding [balance_clock clk_core 0.62 $slice_insertion 0.125]
 puts "clk_core padding buffers: $padding"
 detailed_placement
 
 # =============================================================================
 # clk_cfg to clk_core's insertion delay
 # =============================================================================
-# Mid-range arrival at a clock's own registers, source latency left out
-proc mid_arrival { clock } {
+# The two trees are matched where data crosses between them: the mid-range
+# arrival of clk_cfg's registers is brought to that of the clk_core
+# registers that exchange data with them, a slice's clock pin counted with
+# the slice's own mid insertion. Scan inputs and clock-gate enables are no
+# crossing (the skew check leaves them out alike). In run r12 the trees were
+# matched over all of clk_core's registers instead: their mid arrivals came
+# within 0.034 ns, and a crossing pair was still 0.45 ns apart.
+estimate_parasitics -placement
+set slice_mid [expr { ([lindex $slice_insertion 0] + [lindex $slice_insertion 1]) / 2.0 }]
+set partners {}
+foreach { from to } { clk_core clk_cfg clk_cfg clk_core } {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                  -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    set pin [expr { $from == "clk_core" ? [get_property $path startpoint] : [get_property $path endpoint] }]
+    if { [regexp {/(SCD|SCE|GATE|scan_in\[[0-9]+\])$} [get_full_name [get_property $path endpoint]]] } {
+      continue
+    }
+    dict set partners [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "clk_core registers and slices that exchange data with clk_cfg: [dict size $partners]"
+if { [dict size $partners] == 0 } {
+  error "no crossing between clk_core and clk_cfg found"
+}
+
+# Mid-range arrival at a set of registers, source latency left out
+proc mid_arrival { clock { cells {} } } {
   set low  1e9
   set high -1e9
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set arrival [get_property $pin arrival_max_rise]
     if { [get_property [$pin instance] ref_name] == "srch_slice" } {
+      if { $cells == {} } {
+        continue
+      }
+      set arrival [expr { $arrival + $::slice_mid }]
+    }
+    if { $cells != {} && ![dict exists $cells $cell] } {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
     set low  [expr { min($low, $arrival) }]
     set high [expr { max($high, $arrival) }]
   }
   return [list [expr { ($low + $high) / 2.0 }] $low $high]
 }
 
-estimate_parasitics -placement
-
 # The earlier tree gets a chain of buffers between its mux and its root buffer
 set pad_index 0
 for { set pad 0 } { $pad < 60 } { incr pad } {
-  set core [mid_arrival clk_core]
+  set core [mid_arrival clk_core $partners]
   set cfg  [mid_arrival clk_cfg]
   set gap  [expr { [lindex $core 0] - [lindex $cfg 0] }]
-  puts [format "pad %d: clk_core %.3f (%.3f..%.3f) clk_cfg %.3f (%.3f..%.3f) gap %.3f" $pad \
+  puts [format "pad %d: clk_core partners %.3f (%.3f..%.3f) clk_cfg %.3f (%.3f..%.3f) gap %.3f" $pad \
     {*}$core {*}$cfg $gap]
   if { abs($gap) < 0.07 } {
     break

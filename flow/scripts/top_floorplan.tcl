@@ -113,10 +113,19 @@ puts [format "outline: die %.2f x %.2f um, slice gap %.2f um, spine %.2f um high
 # =============================================================================
 # Spine macros
 # =============================================================================
-# The Hadamard buffer sits at the west end with the tracker, the segment
-# buffers and the PN table at the centre with the sequencer. Their pins face
-# south, towards the test logic and the south slices' ports; the spine is
-# too low for logic on both sides of a 191 um macro.
+# Each spine macro stands against a slice edge, so that logic lies on one
+# side of it only, and clear of the slices' ports, which sit in the middle
+# of each slice's edge: the segment buffers at the west end and the PN
+# table at the east end along the south slices, mirrored so that their pins
+# face north into the spine, and the Hadamard buffer, 64 um high, along the
+# north slices east of the west slices' ports, pins facing south. The ends
+# of the spine carry the fewest crossing nets (260 at x = 600 um against 830
+# at x = 2,200 um on the r12 placement).
+# Trials of run r14, from the r13 floorplan, where the buffers and table
+# stood at the centre 4 um from the north slices and global routing
+# overflowed under them and in the gap: a row along the south slices over
+# their ports overflowed where nets crossed it to the ports; a row halfway
+# up the spine overflowed where logic on both sides joined through it.
 proc find_macro { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -130,29 +139,62 @@ proc find_macro { pattern } {
   return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
 }
 
-set spine_top   [expr { $spine_y2 - $flow_setting(MACRO_HALO) }]
+set halo_um     $flow_setting(MACRO_HALO)
 set hadamard    [find_macro "u_tracker/*"]
 set buffers     [find_macro "u_sequencer/g_buffer*"]
 set pn_table    [find_macro "u_sequencer/u_pn_table*"]
+set core_x1     [expr { [[$block getCoreArea] xMin] / double($dbu) }]
+set core_x2     [expr { [[$block getCoreArea] xMax] / double($dbu) }]
 
-set centre_x [expr { $die_width / 2 }]
-set row      [concat $buffers $pn_table]
-set row_width 0.0
-foreach inst $row {
-  set row_width [expr { $row_width + [[$inst getMaster] getWidth] / double($dbu) + $flow_setting(MACRO_HALO) }]
+proc macro_width { inst } {
+  return [expr { [[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
-set x [expr { $centre_x - $row_width / 2 }]
-foreach inst [concat $hadamard $row] {
-  set width  [expr { [[$inst getMaster] getWidth]  / double($dbu) }]
-  set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
-  if { $inst == [lindex $hadamard 0] } {
-    set place_x [expr { $margin + $flow_setting(MACRO_HALO) + 100.0 }]
-  } else {
-    set place_x $x
-    set x [expr { $x + $width + $flow_setting(MACRO_HALO) }]
+proc macro_height { inst } {
+  return [expr { [[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# segment buffers: west end, south side, 100 um in from the front-end pins
+set x [expr { $core_x1 + $halo_um + 100.0 }]
+foreach inst $buffers {
+  place_macro -macro_name [$inst getName] -location [list [snap $x] [snap [expr { $spine_y1 + $halo_um }]]] \
+    -orientation MX
+  set x [expr { $x + [macro_width $inst] + $halo_um }]
+}
+# PN table: east end, south side
+foreach inst $pn_table {
+  set x [expr { $core_x2 - $halo_um - [macro_width $inst] }]
+  place_macro -macro_name [$inst getName] -location [list [snap $x] [snap [expr { $spine_y1 + $halo_um }]]] \
+    -orientation MX
+}
+# Hadamard buffer: north side, east of the west slices' ports
+set port_east 0
+foreach iterm [[slice_instance 0] getITerms] {
+  if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+    set port_east [expr { max($port_east, [[$iterm getBBox] xMax] / double($dbu)) }]
   }
-  place_macro -macro_name [$inst getName] -location [list [snap $place_x] [snap [expr { $spine_top - $height }]]] \
+}
+foreach inst $hadamard {
+  place_macro -macro_name [$inst getName] \
+    -location [list [snap [expr { $port_east + $flow_setting(MACRO_CHANNEL) }]] \
+                    [snap [expr { $spine_y2 - $halo_um - [macro_height $inst] }]]] \
     -orientation R0
+}
+
+# No spine macro may stand in front of a slice port.
+foreach inst [concat $buffers $pn_table $hadamard] {
+  set box [$inst getBBox]
+  foreach index { 0 1 2 3 } {
+    foreach iterm [[slice_instance $index] getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL" } {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set facing [expr { abs([$pin yMin] - [$box yMax]) < 50 * $dbu || abs([$pin yMax] - [$box yMin]) < 50 * $dbu }]
+      if { $facing && [$pin xMax] > [$box xMin] && [$pin xMin] < [$box xMax] } {
+        error "[$inst getName] stands in front of port [[$iterm getMTerm] getName] of slice $index"
+      }
+    }
+  }
 }
 
 # rows end at the slices and the spine macros
@@ -189,6 +231,7 @@ foreach row [$block getRows] {
 # Front end west and report and AXI east, both at the spine; test pins on
 # the south edge at the centre channel, with the clocks and resets at its
 # middle so that both clock trees start at the die centre.
+set centre_x  [expr { $die_width / 2 }]
 set spine_mid [expr { ($spine_y1 + $spine_y2) / 2 }]
 set spine_half [expr { ($spine_y2 - $spine_y1) / 2 - 10.0 }]
 set centre_span [expr { $flow_setting(CENTRE_SPAN) / 2 }]
@@ -203,6 +246,10 @@ foreach { pattern side } $flow_setting(PIN_SIDES) {
     set range [list [expr { $centre_x - $centre_span }] [expr { $centre_x + $centre_span }]]
   } elseif { $side == "bottom" } {
     set range [list [expr { $centre_x - $test_span }] [expr { $centre_x + $test_span }]]
+  } elseif { $side == "right" } {
+    # above the PN table, which stands at the east end
+    set range [list [expr { [[[lindex $pn_table 0] getBBox] yMax] / double($dbu) + 10.0 }] \
+                    [expr { $spine_mid + $spine_half }]]
   } else {
     set range [list [expr { $spine_mid - $spine_half }] [expr { $spine_mid + $spine_half }]]
   }

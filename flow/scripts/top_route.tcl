@@ -101,6 +101,19 @@ if { $route_stage == "global" } {
   # ===========================================================================
   # Global route
   # ===========================================================================
+  # The tree's nets carry a double-spacing rule. In run r13 the router took
+  # it off one net at a time when it could not clear the overflow, and began
+  # its rip-up rounds again each time (GRT-0273, 42 nets, 65 minutes), so the
+  # rule is taken off every net before the route.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "non-default rules taken off: $ndr_nets nets"
+
   set congestion_report $build_dir/reports/groute_final_congestion.rpt
   file delete -force $congestion_report
   # The placement's layer adjustments (0.65 on Metal2, 0.5 on Metal3) left
@@ -119,6 +132,10 @@ if { $route_stage == "global" } {
   } else {
     puts "congested cells: 0 (no overflow, no report written)"
   }
+
+  # The congestion map of this route, before any repair.
+  set pictures [list [list $build_dir/reports/top_congestion.png $flow_setting(PICTURE_WIDTH) {} {Routing All}]]
+  gui::show "source [file dirname [info script]]/picture.tcl" false
 
   estimate_parasitics -global_routing
   puts "after global route"
