@@ -135,7 +135,8 @@ $(TOP)/cts.stamp: $(TOP)/placed.odb $(TOP_VIEW_FILES) $(TOP_SDCS) $(TOP_BACKEND_
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,srch_top,top_cts,$(TOP_SDC),$(TOP_ENV))
 
-$(TOP)/groute_final.stamp: $(TOP)/cts.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/top_route.tcl FORCE
+$(TOP)/groute_final.stamp: $(TOP)/cts.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/top_route.tcl \
+                           flow/scripts/rebuffer_chains.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/groute_final.odb: $(TOP)/groute_final.stamp

@@ -17,15 +17,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 file mkdir $build_dir/reports
 
-# Extraction drops the router's patches from the database in memory, so the
+# Extraction drops the router's patches from the database in memory, so a
 # routed database is extracted in a session of its own.
+proc extract_spef { odb spef } {
+  exec openroad -no_init -threads 4 -exit << "
+    read_db $odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+  " >@ stdout 2>@ stderr
+}
 set spef $build_dir/reports/routed.spef
-exec openroad -no_init -threads 4 -exit << "
-  read_db $build_dir/routed.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-" >@ stdout 2>@ stderr
+extract_spef $build_dir/routed.odb $spef
 
 # Sign-off times the slow corner with the extracted capacitance times 1.12
 # and the fast corner with 0.88, so the repair here is given the same.
@@ -40,9 +43,14 @@ report_corners
 # held firm through legalization, and the nets of the changed cells are
 # rerouted.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc snapshot { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
 }
+set before [snapshot]
 
 global_route -start_incremental
 
@@ -68,6 +76,7 @@ proc upsize_reset_tree { } {
   set reset_buffer [[ord::get_db] findMaster sg13g2_buf_8]
   set resized 0
   set visited [dict create]
+  set ::reset_nets {}
   foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
     if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
@@ -76,6 +85,7 @@ proc upsize_reset_tree { } {
     set net [$iterm getNet]
     while { $net != "NULL" && ![dict exists $visited [$net getName]] } {
       dict set visited [$net getName] 1
+      lappend ::reset_nets $net
       set driver "NULL"
       foreach candidate [$net getITerms] {
         if { [$candidate isOutputSignal] } {
@@ -162,75 +172,117 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "table pin buffers: $::pin_buffers, load split buffers: $::cap_buffers, clock pin buffers: $leaf_buffers"
 
-# Sign-off found 0.049 ns of fast-corner hold missing on a path that this
-# stage had passed at a margin of 0.08 ns (run r11), so the margin is 0.13.
 puts "reset tree buffers resized after repair_design: [upsize_reset_tree]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 puts "reset tree buffers resized after setup repair: [upsize_reset_tree]"
-repair_timing -hold  -hold_margin  0.13 -verbose
+
+# Hold repair put a delay cell on the reset tree's trunk (1.36 ns, in
+# front of 50 registers, run r14): the removal checks there hold by
+# nanoseconds at sign-off, so the tree's nets are left alone.
+proc repair_hold { margin } {
+  foreach net $::reset_nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  foreach net $::reset_nets {
+    $net setDoNotTouch 0
+  }
+}
+# Sign-off found 0.049 ns of fast-corner hold missing on a path that this
+# stage had passed at a margin of 0.08 ns (run r11), so the margin is 0.13.
+repair_hold 0.13
 puts "reset tree buffers resized after hold repair: [upsize_reset_tree]"
 mend_electrical
 puts "after hold repair: table pin buffers $::pin_buffers, load split buffers $::cap_buffers"
 
-set changed {}
-set held    {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists before($name)]
-       && $before($name) == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-puts "cells added or resized: [llength $changed]"
-
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
+# Cells added, resized or moved since a snapshot are placed legally, with
+# every other cell held firm, and the nets of those cells are rerouted.
+proc reroute_changes { before } {
+  set changed {}
+  set held    {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      if { [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    } else {
+      lappend changed $inst
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  puts "cells added or resized: [llength $changed]"
+
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "nets rerouted: [dict size $nets]"
-global_route -end_incremental -allow_congestion
 
-# =============================================================================
-# Reroute
-# =============================================================================
-if { [dict size $nets] > 0 } {
-  detailed_route \
-    -output_drc $build_dir/reports/eco_drc.rpt \
-    -or_seed    $flow_setting(OR_SEED) \
-    -verbose 1
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets rerouted: [dict size $nets]"
+  global_route -end_incremental -allow_congestion
 
-  # Rerouted nets can break the antenna rules again. One round of repair
-  # left one net at a ratio of 308 in run r14, so up to three are run.
-  for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
-    repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+  if { [dict size $nets] > 0 } {
     detailed_route \
-      -output_drc $build_dir/reports/eco_drc.rpt \
-      -or_seed    $flow_setting(OR_SEED) \
+      -output_drc $::build_dir/reports/eco_drc.rpt \
+      -or_seed    $::flow_setting(OR_SEED) \
       -verbose 1
+
+    # Rerouted nets can break the antenna rules again. One round of repair
+    # left one net at a ratio of 308 in run r14, so up to three are run.
+    for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+      repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
+      detailed_route \
+        -output_drc $::build_dir/reports/eco_drc.rpt \
+        -or_seed    $::flow_setting(OR_SEED) \
+        -verbose 1
+    }
   }
-  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 }
+reroute_changes $before
+
+# =============================================================================
+# Second round: hold on the rerouted database
+# =============================================================================
+# The first round times its new and moved cells on estimated wires and the
+# rest on the routed ones, and rerouting then moves clock wires too: in run
+# r14 sign-off found 0.028 ns of fast-corner hold missing on a path that the
+# round had left at its 0.13 ns margin. The rerouted database is extracted
+# again and its hold repaired once more.
+set eco_spef $build_dir/reports/eco_round1.spef
+write_db $build_dir/eco_round1.odb
+extract_spef $build_dir/eco_round1.odb $eco_spef
+file delete $build_dir/eco_round1.odb
+read_scaled_spef $eco_spef
+puts "after the first round"
+report_corners
+
+# Sign-off's extraction read one register output at 315 fF that this
+# stage's had under its 300 fF limit (run r14), so capacitance is repaired
+# here to a fifth below the limit.
+set before [snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 20
+upsize_reset_tree
+repair_hold 0.05
+mend_electrical
+reroute_changes $before
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 check_placement -verbose
 save_stage eco

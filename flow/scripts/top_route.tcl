@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 set route_stage $::env(ROUTE_STAGE)
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/rebuffer_chains.tcl
 
 if { $route_stage == "global" } {
   read_db $build_dir/cts.odb
@@ -140,6 +141,11 @@ if { $route_stage == "global" } {
   estimate_parasitics -global_routing
   puts "after global route"
   report_corners
+
+  # ===========================================================================
+  # Rebuffer chains
+  # ===========================================================================
+  puts "rebuffer cells in chains removed: [remove_rebuffer_chains]"
 
   # ===========================================================================
   # Repair on routed parasitics
