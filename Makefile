@@ -9,9 +9,11 @@ BUILD      := build
 SHELL      := /bin/bash
 
 OPENROAD   := openroad -no_init -threads $(NUM_CORES) -exit
-# detailed routing runs on more threads; the count is fixed so that runs repeat
+# detailed routing runs on more threads; each count is fixed so that runs repeat
 ROUTE_CORES := 8
 ROUTE_OPENROAD := openroad -no_init -threads $(ROUTE_CORES) -exit
+TOP_ROUTE_CORES := 12
+TOP_ROUTE_OPENROAD := openroad -no_init -threads $(TOP_ROUTE_CORES) -exit
 PYTHON     := python3
 STAMP      := $(PYTHON) flow/scripts/stamp.py
 SIGNOFF    := signoff

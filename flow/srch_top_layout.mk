@@ -13,7 +13,7 @@ export SLICE_GAP_MAX       = 40.0
 export SLICE_ORIENT_SOUTH  = R0
 export SLICE_ORIENT_NORTH  = MX
 export MACRO_HALO          = 4.0
-# rows between each spine macro and the slices beside it
+# from the west slices' last port to the Hadamard buffer
 export MACRO_CHANNEL       = 30.0
 export CORE_UTILIZATION_MAX = 70
 export PIN_SIDES           = fe_* left axi_* right rpt_* right tap_* bottom scan_* bottom clk_* bottom rst_* bottom

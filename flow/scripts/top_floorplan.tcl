@@ -214,6 +214,14 @@ foreach inst [$block getInsts] {
                            [expr { [$box yMax] + round($flow_setting(MACRO_HALO) * $dbu) }]]
   }
 }
+# The gaps between the west and east slices, beside the spine, are plain
+# channels, as the plan has them: with rows there, the r14 tree put its
+# buffers in the south gap, the rails' vias to the TopMetal1 strap above it
+# took over half its tracks, and global routing overflowed along it.
+set gap_x1 [expr { [[[slice_instance 0] getBBox] xMax] }]
+set gap_x2 [expr { [[[slice_instance 1] getBBox] xMin] }]
+lappend keepouts [list $gap_x1 0 $gap_x2 [expr { round($spine_y1 * $dbu) }]]
+lappend keepouts [list $gap_x1 [expr { round($spine_y2 * $dbu) }] $gap_x2 [[$block getDieArea] yMax]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach keepout $keepouts {

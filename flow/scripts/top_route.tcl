@@ -28,6 +28,13 @@ if { $route_stage == "global" } {
   set block [ord::get_db_block]
 
   # ===========================================================================
+  # Rebuffer chains
+  # ===========================================================================
+  # Taken out before the route: removing a buffer after it crashes the
+  # router (GlobalRouter::removeNet, signal 11, run r14).
+  puts "rebuffer cells in chains removed: [remove_rebuffer_chains]"
+
+  # ===========================================================================
   # Fanout buffers
   # ===========================================================================
   # Placement splits a wide net into a chain of 1x and 2x buffers, eight
@@ -95,7 +102,20 @@ if { $route_stage == "global" } {
     }
   }
   puts "antenna diodes: $port_diodes at ports, [expr { $diodes - $port_diodes }] at gates driven by slices"
+  # The anchor buffers are dont-touch, which global_connect skips
+  # (ODB-0383): until run r14 their supply pins had no net in the database.
+  set anchors {}
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend anchors $inst
+    }
+  }
   global_connect
+  foreach inst $anchors {
+    $inst setDoNotTouch 1
+  }
+  puts "dont-touch cells joined to the supplies: [llength $anchors]"
   detailed_placement
   check_placement -verbose
 
@@ -141,11 +161,6 @@ if { $route_stage == "global" } {
   estimate_parasitics -global_routing
   puts "after global route"
   report_corners
-
-  # ===========================================================================
-  # Rebuffer chains
-  # ===========================================================================
-  puts "rebuffer cells in chains removed: [remove_rebuffer_chains]"
 
   # ===========================================================================
   # Repair on routed parasitics
