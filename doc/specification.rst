@@ -389,7 +389,10 @@ There are 16 chains. Chain c belongs to phase p = floor(c / 4) and consists of
 a quarter of top phase group p followed by chain c mod 4 of slice p. Each
 slice has four chains. Chains are ordered by placement, and their lengths lie
 within 5% of each other. A chain that borrows flops of another phase does so
-through a lockup latch at the crossing. The TAP and the phase generator are
+through a lockup latch at the crossing. Since the phases overlap by half, a
+latch that is transparent while the launching phase is low keeps the bit
+only for the next phase: a chain therefore borrows only from the phase before
+its own, and its borrowed flops lead it. The TAP and the phase generator are
 not scanned.
 
 6.3 Memory BIST
