@@ -60,6 +60,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 if { $level == "srch_top" } {
   unset_case_analysis [get_pins $shift_select_pin]
+  # no path through the shift select in this session, as in top_route.tcl
+  set_false_path -through [get_pins $shift_select_pin]
 } else {
   unset_case_analysis [get_ports scan_en]
 }

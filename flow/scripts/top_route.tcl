@@ -27,6 +27,15 @@ file mkdir $build_dir/reports
 if { $route_stage == "global" } {
   set block [ord::get_db_block]
 
+  # The default displacement limit left two report registers unplaced after
+  # repair in run r14 (DPL-0036); a wider one is tried before giving up.
+  proc legalize { } {
+    if { [catch { detailed_placement } message] } {
+      puts "detailed placement failed ($message), again with a wider displacement"
+      detailed_placement -max_displacement {2000 200}
+    }
+  }
+
   # ===========================================================================
   # Rebuffer chains
   # ===========================================================================
@@ -168,16 +177,22 @@ if { $route_stage == "global" } {
   # scan_mode and the shift select are left free, as in the clock tree stage.
   unset_case_analysis [get_ports scan_mode]
   unset_case_analysis [get_pins $shift_select_pin]
+  # Left free, the shift select is timed from its clk_test register to every
+  # scan enable, against clk_core and clk_cfg (hold -2.8 ns at 22,000 pins in
+  # run r14). It changes only while those clocks are stopped (specification,
+  # section 6.1), and sign-off holds it constant in every mode but shift,
+  # where the phases clock the chains, so in this session it is no path.
+  set_false_path -through [get_pins $shift_select_pin]
   repair_design
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -allow_congestion
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold  -hold_margin  0.05
   global_route -start_incremental
-  detailed_placement
+  legalize
   global_route -end_incremental -allow_congestion
 
   # ===========================================================================
