@@ -35,7 +35,7 @@ export FLOW_HOME PDK_ROOT NUM_CORES
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all slice top ci clean FORCE test-phases lanes \
+.PHONY: layout-pictures all slice top ci clean FORCE test-phases lanes \
         slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-route slice-abstract \
         top-synth top-floorplan top-scan top-pdn top-place \
         signoff-bench early check-floorplan check-top-floorplan pictures
@@ -212,6 +212,13 @@ pictures: $(SLICE)/groute.odb $(TOP)/placed.odb
 	@mkdir -p $(IMAGES)
 	cp $(SLICE)/reports/srch_slice_placed.png $(SLICE)/reports/slice_congestion.png \
 	   $(SLICE)/reports/channel_congestion.png $(TOP)/reports/srch_top_placed.png $(IMAGES)/
+
+# layouts as streamed, drawn by KLayout, and the top's congestion at its route
+layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds
+	@mkdir -p $(IMAGES)
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SLICE)/final.gds $(IMAGES)/srch_slice_layout.png 560
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP)/final.gds $(IMAGES)/srch_top_layout.png 560
+	cp $(TOP)/reports/top_congestion.png $(IMAGES)/srch_top_congestion.png
 
 # =============================================================================
 # Checks

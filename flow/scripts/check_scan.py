@@ -370,7 +370,11 @@ def main():
         clocks = []
         names = []
         for group in range(4):
-            flop = first_ungated_flop(top_level, chains[4 * group], "mux", rf"g_group_clock\\?\[{group}\\?\]")
+            # A group's flops lead the chains of the next phase too (borrowed
+            # flops), so every chain is searched, the group's own first.
+            flop = None
+            for chain in chains[4 * group:] + chains[:4 * group]:
+                flop = flop or first_ungated_flop(top_level, chain, "mux", rf"g_group_clock\\?\[{group}\\?\]")
             if not flop:
                 fail(f"no flop of phase group {group} found on its clock mux")
             clocks.append(top_level.instance[flop][1]["CLK"])
