@@ -53,7 +53,7 @@ or run that covers it, with the state of that test or run.
        parks all phases low when stopped, and drives the mux selects itself
        (specification 6.1).
      - Gate-level shift, capture and shift sequence counting clock edges at a
-       flop of each phase group and each slice. State: not built.
+       flop of each phase group and each slice. State: see Section 3.
    * - DR-5
      - Reset synchronizers and slice reset registers are scan flops, so a 0
        shifted through one clears a domain during shift.
@@ -61,7 +61,7 @@ or run that covers it, with the state of that test or run.
      - In scan mode every domain reset and slice reset comes from its pin
        through a bypass after the last synchronizer register.
      - Scan shift simulation of every chain with all-zero and all-one
-       patterns on the final netlist. State: not built.
+       patterns on the final netlist. State: see Section 3.
    * - DR-6
      - The SRAMs allow no access in the cycle before and after A_BIST_EN
        changes. MBIST entry mid-pass, a core reset with the instruction held
@@ -109,8 +109,8 @@ or run that covers it, with the state of that test or run.
      - medium
      - Both clock ports enter at the south edge centre, and the clk_cfg tree
        is built to clk_core's insertion delay, within 0.3 ns.
-     - Top clock tree run with the skew and hold-buffer scripts. State: not
-       built.
+     - Top clock tree run with the skew and hold-buffer scripts. State: see
+       Section 3.
 
 2. Second review
 ================
@@ -197,15 +197,16 @@ DR-2    ``make lanes`` at 12, 13 and 20 lanes                       pass
 DR-3    bench mbist: first dwell after MBIST against the model      pass
 DR-3    gate-level runs from random starts, slice level             pass
 DR-4    phase test, scan_en falling at every point of a frame       pass
-DR-4    shift, capture, shift edge count on the final netlist       not run
+DR-4    shift, capture, shift edge count: final slice, placed top   pass
 DR-5    ``make check-scan`` on the placed slice netlist             pass
-DR-5    the same on the final netlists of both levels               not run
+DR-5    the same on the final slice and the placed top              pass
+DR-5    the same on the final top                                   not run
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
 DR-6    MBIST simulation of all 20 macros on the final netlist      not run
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     top over
 DR-9    slice global route, centre channel overflow                 pass
-DR-10   top clock tree with the skew and hold-buffer checks         open
+DR-10   top clock tree with the skew and hold-buffer checks         fail
 SR-1    phase test, as DR-4                                         pass
 SR-2    timing with the 0.2 ns clk_cfg arrival spread               placed
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
@@ -213,10 +214,16 @@ SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench reset_cycles: rst_cfg_n in each cycle of a load       pass
 ======  ==========================================================  =========
 
-The top's logic is 30,875 cells without buffers, over its 28,000-cell
-ceiling. The top's first clock tree matched clk_cfg's mid-range arrival to
-clk_core's within 0.009 ns, but left the worst register pair 2.40 ns apart,
-so DR-10 is open. SR-2 is timed at placement, with the spread in the constraints of
+The top's logic is 30,919 cells without buffers, over its 28,000-cell
+ceiling. DR-4 and DR-5 ran on the final slice netlist and on the placed top
+with the final slice (run r14); the first top run found three chains one bit
+short, from phase 0 flops stitched into later phases, which the stitcher no
+longer allows. The top's tree of run r14, at its global route, gives
+clk_core 0.919 ns and shift phase 3 1.012 ns against 0.8 ns, and 0.381 ns
+between clk_core and clk_cfg over the register pairs that exchange data
+against 0.3 ns, with hold buffers at 4.63% of the cell area: DR-10 fails on
+the skew limits. DR-6's MBIST simulation ran on the placed top with the
+routed slice, not yet on the final top. SR-2 is timed at placement, with the spread in the constraints of
 every mode, but not yet with extracted parasitics. The SR-5 run sweeps the
 reset across an immediate load while the search is stopped, not across a
 dwell boundary while it runs.

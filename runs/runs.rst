@@ -26,4 +26,6 @@ r10   srch_slice  sign-off       +0.248  0        +0.043  0         0     482,91
 r11   srch_slice  sign-off       -0.169  -16.76   -0.049  0         0     485,938    r11_slice_rerun.rst
 r12   srch_top    clock tree     -1.068  -148.07  +0.060  --        --    982,603    r12_top_tree.rst
 r13   srch_top    global route   --      --       --      stopped   --    --         r13_top_groute.rst
+r14   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r14_top_floorplan.rst
+r14   srch_top    global route   -0.79   --       -0.049  39        --    1,042,491  r14_top_floorplan.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

@@ -11,8 +11,14 @@ It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 ![Placed top: four slices 2x2 around the spine (placement density)](runs/img/srch_top_placed.png)
 
 The picture shows the placed top as a placement density map: the four slices
-2x2, the north pair mirrored, around the east-west spine with its SRAMs
-(run r07).
+2x2, the north pair mirrored, around the east-west spine, with the segment
+buffers at its west end, the PN table at its east end and the Hadamard
+buffer along the north slices (run r14).
+
+![Slice layout as streamed, drawn by KLayout](runs/img/srch_slice_layout.png)
+
+The signed-off slice as streamed (run r14): its four tables in a bar across
+the middle, the logic of the north and south halves above and below it.
 
 ## Targets and results
 
@@ -23,8 +29,8 @@ sign-off will measure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.032 ns in func, shift and mbist; capture's reset bypass -0.169 ns at 208 registers; hold -0.049 ns on one fast-corner path (open) | r11, 1cf860e |
-| Clock, slow corner, top | 8.477 ns | after the clock tree and repair -1.07 ns at 184 endpoints (open); placed +0.18 ns | r12, 958a328 |
+| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r14, 4cac233 |
+| Clock, slow corner, top | 8.477 ns | at its global route, placement parasitics: -0.79 ns at 45 endpoints (open) | r14 |
 | Longest pass | 560 cycles | 544 cycles (bench workload) | r01, 68eac93 |
 | Sweep of one segment | 49,152 cycles | 46,908 cycles (bench workload) | r01, 68eac93 |
 | Slice cells | estimate 17,000, ceiling 34,000 | 24,841 synthesized, 23,686 without buffers and ties | r01, cb21e53 |
@@ -32,32 +38,42 @@ sign-off will measure.
 | Lanes per slice | 12 to 20, nearest the estimate | 12 | r01 |
 | Slice starting utilization | 53% | 52.8% after scan | r06 |
 | Outline | 1.2:1 | 3,411.36 x 2,842.56 um (1.200) | r07 |
-| Plain channels | at most 40 um | slice gap 31.08 um, centre channel under 40 um | r06, r07 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 3 lockup latches | r07 |
+| Plain channels | at most 40 um | slice gap 31.08 um, plain beside the spine; centre channel under 40 um | r06, r14 |
+| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; shift simulation passes every chain on the placed top and the final slice | r14, c0d64e4 |
 | Centre channel (DR-9) | no overflow | 0 overflowing cells | r06 |
 | Bench | all runs pass, under 40 s | 7 of 7 pass, 35 s at the top | 971873c |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open) | r11, 971873c |
 | Coverage | 90% lines and branches | 99.3% lines, 98.1% branches at the top; in CI | aaf3baa |
-| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.499 ns; top clk_core 0.82 ns with slice registers, clk_cfg mid arrival 0.034 ns from clk_core's, at placement parasitics (open) | r11, r12 |
-| Hold buffers | under 10% of cell area | slice 3.82%; top 3.10% after its tree | r08, r12 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW; top not routed | r11 |
-| DRC, LVS | clean | slice 0 DRC, LVS pass; top not routed | r11 |
+| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top at its global route, placement parasitics: clk_core 0.919 ns, shift phase 3 1.012 ns, crossing pairs 0.381 ns (open) | r14 |
+| Hold buffers | under 10% of cell area | slice 4.02% (final); top 4.63% at its global route | r14 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top not signed off | r14 |
+| DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top not signed off | r14 |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 958a328: a later
-RTL change needs a reason from a report, a review or a failing test. The
-slice has a GDS and a whole sign-off run from its final placement (run r11)
-in which every check passes but three items, each with its figure in
-signoff/pending: one fast-corner hold path, the capture mode's reset bypass
-at 208 registers, and one register output at 320 fF. The top has its clock
-tree (run r12) and no routed database yet. The following items are open:
+The design is not signed off as a whole. The RTL is frozen at commit
+958a328: a later RTL change needs a reason from a report, a review or a
+failing test.
 
-- the top's setup at the slow corner after its tree (-1.07 ns);
-- the top's routing, GDS and sign-off run, and the project's checks on the
-  final top (flat timing, skew, hold buffers, scan shift, MBIST, shift IR);
-- the top's logic over its 28,000-cell ceiling and the top's mutant bar;
-- the slice's first record in runs/signoff.csv.
+The slice is signed off: its whole sign-off run after the reworked ECO (run
+r14) ends in SIGNOFF PASS, with setup +0.247 ns and hold +0.082 ns in all
+four modes at every corner, and its figures are recorded in runs/signoff.csv.
+The project's checks on the final slice (scan shift, hold buffers, skew,
+four-state run, floorplan) pass.
+
+The top's spine macros were moved to the spine's ends (run r14), which took
+its global route from an overflow of 3,892 to 39. Its scan shift simulation
+passes all 16 chains on the placed netlist. Its detailed route had not
+converged when this was written (494 violations after nine rounds), so the
+top has no final database, GDS or whole sign-off run yet, and `make signoff`
+has not run end to end.
+
+The following items are open, each with its figure in signoff/pending:
+
+- the top's sign-off run and the project's checks on the final top;
+- the top's skew at its tree: clk_core 0.919 ns, shift phase 3 1.012 ns and
+  crossing pairs of clk_core and clk_cfg 0.381 ns, at placement parasitics;
+- the top's logic over its 28,000-cell ceiling and the top's mutant bar.
 
 ## Use
 
@@ -67,6 +83,7 @@ tree (run r12) and no routed database yet. The following items are open:
 | `make slice`, `make top` | one level from RTL through placement |
 | `make test-phases` | directed test of the shift phase generator |
 | `make checks` | the project's own checks: size, four-state run, scan shift, hold buffers, skew |
+| `make layout-pictures` | pictures of both streamed layouts, drawn by KLayout, and the top's congestion map, in runs/img |
 | `make signoff` | both levels to GDS, the sign-off command at each, and every project check on the final netlists and databases |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in build/handoff |
 | `make lanes` | the bench at 12, 13 and 20 lanes |
