@@ -175,6 +175,7 @@ Detailed route
 
 The top's detailed route ran on 12 threads from the global-route database.
 Its violations fell from 35,492 after the first round to 15,726, 14,930,
-1,253 and 494 after the ninth; it had not converged when this record was
+1,253, 494 after the ninth, 236 after the tenth and 77 after the
+fourteenth; it had not converged when this record was
 written, so the top has no ECO, final database, GDS or sign-off run from
 this run.

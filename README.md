@@ -64,7 +64,7 @@ four-state run, floorplan) pass.
 The top's spine macros were moved to the spine's ends (run r14), which took
 its global route from an overflow of 3,892 to 39. Its scan shift simulation
 passes all 16 chains on the placed netlist. Its detailed route had not
-converged when this was written (494 violations after nine rounds), so the
+converged when this was written (77 violations after fourteen rounds), so the
 top has no final database, GDS or whole sign-off run yet, and `make signoff`
 has not run end to end.
 
