@@ -174,6 +174,14 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "table pin buffers: $::pin_buffers, load split buffers: $::cap_buffers, clock pin buffers: $leaf_buffers"
 
+# The top's trees get their skew repaired here, ahead of timing repair, so
+# that setup and hold are repaired against the arrivals that sign-off sees.
+# Cells that clock_eco.tcl adds or rewires are rerouted with the rest.
+set ::eco_touched [dict create]
+if { $level == "srch_top" } {
+  source [file dirname [info script]]/clock_eco.tcl
+}
+
 puts "reset tree buffers resized after repair_design: [upsize_reset_tree]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 puts "reset tree buffers resized after setup repair: [upsize_reset_tree]"
@@ -204,7 +212,7 @@ proc reroute_changes { before } {
   set held    {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name]
+    if { [dict exists $before $name] && ![dict exists $::eco_touched $name]
          && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
       if { [$inst getPlacementStatus] == "PLACED" } {
         $inst setPlacementStatus FIRM
@@ -257,6 +265,7 @@ proc reroute_changes { before } {
   }
 }
 reroute_changes $before
+set ::eco_touched [dict create]
 
 # =============================================================================
 # Second round: hold on the rerouted database
