@@ -147,14 +147,14 @@ $(TOP)/routed.stamp: $(TOP)/groute_final.odb $(TOP_BACKEND_SETTINGS) flow/script
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/routed.odb: $(TOP)/routed.stamp
-	$(call run_stage,srch_top,top_route,$(TOP_SDC),$(TOP_ENV) ROUTE_STAGE=detailed,,$(TOP_ROUTE_OPENROAD))
+	$(call run_stage,srch_top,top_route,$(TOP_SDC),$(TOP_ENV) ROUTE_STAGE=detailed ROUTE_THREADS=$(TOP_ROUTE_CORES),,$(TOP_ROUTE_OPENROAD))
 	@mv $(TOP)/logs/top_route.log $(TOP)/logs/top_droute.log
 
 $(TOP)/eco.stamp: $(TOP)/routed.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/eco.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_balance.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
-	$(call run_stage,srch_top,eco,$(TOP_SDC),$(TOP_ENV),,$(TOP_ROUTE_OPENROAD))
+	$(call run_stage,srch_top,eco,$(TOP_SDC),$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_CORES),,$(TOP_ROUTE_OPENROAD))
 
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/finish.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

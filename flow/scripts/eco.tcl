@@ -4,6 +4,13 @@
 
 source [file dirname [info script]]/common.tcl
 
+# common.tcl sets four threads for every stage. The top's routing stages take
+# the count that make gives them: in run r14 the 12 threads given on the
+# command line were overridden, and the detailed route ran on four.
+if { [info exists ::env(ROUTE_THREADS)] } {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+
 source [file dirname [info script]]/views.tcl
 
 read_db $build_dir/routed.odb
@@ -53,6 +60,18 @@ proc snapshot { } {
 set before [snapshot]
 
 global_route -start_incremental
+
+# The top's trees get their skew repaired here, ahead of timing repair, so
+# that setup and hold are repaired against the arrivals that sign-off sees.
+# It runs with the func SDC's case analysis in place: with the shift select
+# free, clk_test reaches every register through the clock muxes, and a dry
+# run on run r14's global route read crossing pairs 11 ns apart and padded
+# 1,083 subtrees. Cells that clock_eco.tcl adds or rewires are rerouted with
+# the rest.
+set ::eco_touched [dict create]
+if { $level == "srch_top" } {
+  source [file dirname [info script]]/clock_eco.tcl
+}
 
 # The func SDC holds scan_mode and the shift select low. Left free, the
 # scan-mode reset bypass and the shift paths are repaired as well, which
@@ -174,13 +193,6 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "table pin buffers: $::pin_buffers, load split buffers: $::cap_buffers, clock pin buffers: $leaf_buffers"
 
-# The top's trees get their skew repaired here, ahead of timing repair, so
-# that setup and hold are repaired against the arrivals that sign-off sees.
-# Cells that clock_eco.tcl adds or rewires are rerouted with the rest.
-set ::eco_touched [dict create]
-if { $level == "srch_top" } {
-  source [file dirname [info script]]/clock_eco.tcl
-}
 
 puts "reset tree buffers resized after repair_design: [upsize_reset_tree]"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose

@@ -4,6 +4,13 @@
 
 source [file dirname [info script]]/common.tcl
 
+# common.tcl sets four threads for every stage. The top's routing stages take
+# the count that make gives them: in run r14 the 12 threads given on the
+# command line were overridden, and the detailed route ran on four.
+if { [info exists ::env(ROUTE_THREADS)] } {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+
 set route_stage $::env(ROUTE_STAGE)
 
 source [file dirname [info script]]/views.tcl
