@@ -217,6 +217,26 @@ puts "reset tree buffers resized after hold repair: [upsize_reset_tree]"
 mend_electrical
 puts "after hold repair: table pin buffers $::pin_buffers, load split buffers $::cap_buffers"
 
+# The router's rounds (ECO_DROUTE_END_ITER), the antenna rounds
+# (ECO_ANTENNA_ROUNDS) and the second round (ECO_SECOND_ROUND = 0) may be
+# cut for a development run: a database that reaches the ECO with violations
+# the router could not clear makes every reroute grind on them again, and at
+# the top each reroute takes tens of minutes. A run that cuts them says so.
+set ::eco_antenna_rounds 3
+if { [info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) != "" } {
+  set ::eco_antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+proc eco_droute { } {
+  set options {}
+  if { [info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) != "" } {
+    lappend options -droute_end_iter $::env(ECO_DROUTE_END_ITER)
+  }
+  detailed_route \
+    -output_drc $::build_dir/reports/eco_drc.rpt \
+    -or_seed    $::flow_setting(OR_SEED) \
+    -verbose 1 {*}$options
+}
+
 # Cells added, resized or moved since a snapshot are placed legally, with
 # every other cell held firm, and the nets of those cells are rerouted.
 proc reroute_changes { before } {
@@ -260,19 +280,13 @@ proc reroute_changes { before } {
   global_route -end_incremental -allow_congestion
 
   if { [dict size $nets] > 0 } {
-    detailed_route \
-      -output_drc $::build_dir/reports/eco_drc.rpt \
-      -or_seed    $::flow_setting(OR_SEED) \
-      -verbose 1
+    eco_droute
 
     # Rerouted nets can break the antenna rules again. One round of repair
     # left one net at a ratio of 308 in run r14, so up to three are run.
-    for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+    for { set round 1 } { $round <= $::eco_antenna_rounds && [check_antennas] > 0 } { incr round } {
       repair_antennas -iterations 1 -ratio_margin 20 -allow_congestion
-      detailed_route \
-        -output_drc $::build_dir/reports/eco_drc.rpt \
-        -or_seed    $::flow_setting(OR_SEED) \
-        -verbose 1
+      eco_droute
     }
   }
 }
@@ -287,6 +301,13 @@ set ::eco_touched [dict create]
 # r14 sign-off found 0.028 ns of fast-corner hold missing on a path that the
 # round had left at its 0.13 ns margin. The rerouted database is extracted
 # again and its hold repaired once more.
+if { [info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND) == "0" } {
+  puts "second round left out (ECO_SECOND_ROUND = 0)"
+  check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+  check_placement -verbose
+  save_stage eco
+  exit
+}
 set eco_spef $build_dir/reports/eco_round1.spef
 write_db $build_dir/eco_round1.odb
 extract_spef $build_dir/eco_round1.odb $eco_spef
