@@ -238,6 +238,9 @@ if { $count == 0 } {
 set step [expr { ([pin_arrival [[lindex $chain end] getName] X] - [pin_arrival u_cfg_mux/u_cell X]) / $count }]
 
 set core_range [root_range $group_mux]
+# pad_node tells a sink from a tree cell by the map; the edits below need
+# clk_core's, after clk_cfg's is taken
+set core_arrival $::tree_arrival
 set ::eco_plan_core $::eco_plan
 set ::eco_plan [dict create]
 clock_tree_map clk_cfg {0 0}
@@ -270,6 +273,7 @@ puts [format "clock eco: expected, clk_cfg less clk_core %.3f to %.3f ns" \
 # Edits
 # =============================================================================
 # 1. clk_core padding
+set ::tree_arrival $core_arrival
 set core_pads 0
 dict for { node delay } $::eco_plan_core {
   puts [format "clock eco pad %-60s %.3f ns" $node $delay]
