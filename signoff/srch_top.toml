@@ -75,6 +75,11 @@ what   = "latch"
 names  = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches where a chain passes from one shift phase to the next"
 
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]"]
+reason = "no writable register has a field in bits 30:28 (Smeltworks-SRCH interface, section 3): THRESH ends at bit 27 and FINGERf uses bits 17:0 and 31"
+
 # =============================================================================
 # Crossings
 # =============================================================================
