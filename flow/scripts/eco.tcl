@@ -256,7 +256,13 @@ proc reroute_changes { before } {
   }
   puts "cells added or resized: [llength $changed]"
 
-  detailed_placement
+  # In a trial on the top (run r15b), 83 of 3,530 new cells found no site
+  # within the default displacement among the held cells (DPL-0036); the
+  # top's route stage retries alike.
+  if { [catch { detailed_placement } message] } {
+    puts "detailed placement failed ($message), again with a wider displacement"
+    detailed_placement -max_displacement {2000 200}
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
