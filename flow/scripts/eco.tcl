@@ -217,6 +217,23 @@ puts "reset tree buffers resized after hold repair: [upsize_reset_tree]"
 mend_electrical
 puts "after hold repair: table pin buffers $::pin_buffers, load split buffers $::cap_buffers"
 
+# Timing repair names a cloned gate and its net after the original, with the
+# hierarchy's slashes in a top-level name (clone_1_u_tracker/u_pn_gate/u_cell
+# and clonenet_1_u_tracker/pn_clk at the top). Extracted SPEF then names a
+# hierarchy that does not exist, and STA leaves those nets without parasitics
+# (STA-1650, which stopped the skew check on run r15a). They take underscores.
+proc flatten_clone_names { } {
+  set count 0
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    set name [$object getName]
+    if { [regexp {^clone(net)?_[0-9]+_[^/]*/} $name] } {
+      $object rename [string map {/ _} $name]
+      incr count
+    }
+  }
+  puts "clone names flattened: $count"
+}
+
 # The router's rounds (ECO_DROUTE_END_ITER), the antenna rounds
 # (ECO_ANTENNA_ROUNDS) and the second round (ECO_SECOND_ROUND = 0) may be
 # cut for a development run: a database that reaches the ECO with violations
@@ -311,6 +328,7 @@ if { [info exists ::env(ECO_SECOND_ROUND)] && $::env(ECO_SECOND_ROUND) == "0" } 
   puts "second round left out (ECO_SECOND_ROUND = 0)"
   check_antennas -report_file $build_dir/reports/eco_antennas.rpt
   check_placement -verbose
+  flatten_clone_names
   save_stage eco
   exit
 }
@@ -335,4 +353,5 @@ reroute_changes $before
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 check_placement -verbose
+flatten_clone_names
 save_stage eco
