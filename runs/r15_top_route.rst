@@ -78,3 +78,97 @@ on 48 endpoints, against -0.794 ns on 45 before. The worst path runs from a
 peak divider's ready register (launched at 5.451 ns) to a report stage
 register behind the report's clock gate; the ECO's setup repair follows the
 clock ECO.
+
+ECO dry runs
+============
+
+The ECO stage had run only on the slice. Two dry runs on r14's global-route
+database (placement parasitics, stopped before rerouting) found:
+
+- With the clock ECO after the ECO's case analysis is lifted (scan_mode and
+  the shift select free), the clock ECO read clk_core to clk_cfg pairs 11 ns
+  apart and padded 1,083 subtrees, and hold repair then stopped at its
+  buffer limit (RSZ-0060, 9,267 hold buffers). The clock ECO now runs first,
+  under the func SDC's case analysis.
+- With that order: 11 subtrees padded, setup repair on 56 endpoints, 2,285
+  hold buffers at the 0.13 ns margin, worst slack -0.13 ns (setup) and
+  +0.13 ns (hold) in the two-corner session.
+
+Detailed route
+==============
+
+The flow's detailed route ran again from r14's global-route database. It
+ran on four threads, not twelve: common.tcl sets four threads for every
+stage and overrode the count on the command line (fixed since: the top's
+routing stages now take ROUTE_THREADS from make). Its violations went
+35,492, 15,726, 14,930, 1,253 (fourth round), 727, 712, 494, 492, 236 (tenth),
+204, 176, 127 and 78, then stayed at 77 in the fifteenth and sixteenth
+rounds, each round 8 to 18 minutes on one busy thread. It was stopped after
+three hours at 77 violations, so the flow's own top has no routed database
+from this run.
+
+A second detailed route from the same database, capped at seven rounds
+(run r15a, a development run outside the flow on ten threads), took 58
+minutes and left 727 violations: 508 shorts, 218 spacing and one cut
+spacing. All but one lie in one 200 x 200 um window at the spine's east end
+(x 3,200 to 3,400 um, y 1,400 to 1,600 um), among the report FIFO's
+sixteen 64-bit entries, its read multiplexer, the PN table's BIST and the
+right-edge ports: of the nets named in the report, 841 belong to the
+report, 117 to the configuration and 98 to the sequencer. This is where
+r14's global route had its 39 overflowing cells. The stubborn violations
+of the flow's route are taken to be the same cluster (its report was not
+written, since the run was stopped).
+
+Sign-off of r15a
+================
+
+r15a: the capped route, finished (fill, final netlist and extraction) and
+streamed without an ECO, and the whole sign-off run on it in all four modes
+at the slow, typical and fast corners (signoff 1.6d, configuration as
+committed at that time with the database paths of the development run).
+Verdict SIGNOFF FAIL: 18 checks pass (lock, design, bench, coverage,
+gatesim, size, crossings, placement, macros, grid, power, corners,
+parasitics, sdc, constrained, exceptions, levels and goals); mutants stays
+open at 25 of 30; record errs; these fail:
+
+===========  =================================================================
+Check        Misses
+===========  =================================================================
+slack        setup -4.841 ns at the slow corner in func, capture and mbist
+             (253 endpoints, the report FIFO's read pointer to its output
+             register through a 4.3 ns slew); hold -0.188 ns (fast, 313
+             endpoints, configuration shadows), -0.479 ns in mbist (the
+             Hadamard buffer's BIST address); shift setup +0.316 ns
+electrical   slew 49 pins at the slow corner (the Hadamard buffer's
+             A_BIST_MEN 4.08 ns), capacitance 20 pins (375.9 fF), fanout 1
+             (a FIFO clock buffer at 16), 95 ports meet logic without a
+             buffer
+clocks       clock slew 224.5 ps at the typical corner against 150 ps, 25 of
+             8,651 pins (g_group_reset[2]'s synchronizer first)
+routing      247 shorts and 227 spacing violations in the router's report
+             window; drc 131 (M2.b 91, M3.b 22, M4.b 10 and others)
+lvs          58 shorts, and one wire that touches a slice's inner Metal2 at
+             (2,599.68, 1,178.10)
+antenna      69 nets over the ratio (worst 246.75 against 200)
+ir           static drop 5.33% on VSS and 2.78% on VDD against 1.2%, with the
+             supplies on six TopMetal2 pin shapes each
+equiv, rtl   8,542 of 8,648 registers' next states differ: their scan enable
+             is the phase generator's shift select, a register output that
+             the check left free; the slices' 16 scan_in pins differ (chain
+             stitching); rtl leaves 6 registers undecided
+structure    three unread inputs, axi_wdata[30:28], not listed
+record       no row for srch_top in runs/signoff.csv
+===========  =================================================================
+
+Figures: die 3,411.36 x 2,842.56 um, 45,040 placed cells, 1,044,461 um2 of
+cells, 165.5 mW (130.6 mW in the SRAMs and slices), wire 4.78 m, clock
+latency 6.06 ns, clock skew 1.048 ns and port skew 0.743 ns as sign-off
+measures them.
+
+Fixes since, each in the flow or the configuration: the structure and
+equivalence entries of the top's configuration (axi_wdata[30:28] allowed
+with the register map as reason; the shift select and the slices' scan_in
+held low for the comparison); the ECO names cloned gates without slashes
+(STA-1650 stopped the skew check on r15a's SPEF); the ECO's legalization
+retries with a wider displacement (83 of 3,530 new cells found no site, run
+r15b).

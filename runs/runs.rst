@@ -8,7 +8,7 @@ Smeltworks-SRCH runs
 Each row is one run of the flow or the bench that decided something. Slack is
 at the slow corner in the func mode, in ns. Overflow counts global-route cells
 over capacity. Area is standard-cell area in um2. A dash marks a figure that
-the stage does not give.
+the stage does not give. A DRC figure with * counts the router's violations.
 
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
 Run   Level       Stage reached  WNS     TNS      Hold    Overflow  DRC   Area       Record
@@ -28,4 +28,6 @@ r12   srch_top    clock tree     -1.068  -148.07  +0.060  --        --    982,60
 r13   srch_top    global route   --      --       --      stopped   --    --         r13_top_groute.rst
 r14   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r14_top_floorplan.rst
 r14   srch_top    global route   -0.79   --       -0.049  39        --    1,042,491  r14_top_floorplan.rst
+r15   srch_top    detail route   --      --       --      --        77 *  --         r15_top_route.rst
+r15a  srch_top    sign-off       -4.841  -238.3   -0.065  --        131   1,044,461  r15_top_route.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

@@ -65,10 +65,10 @@ lib  = { slow = "$slice_views/srch_slice_slow.lib", typical = "$slice_views/srch
 # Scan
 # =============================================================================
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0, "u_test/u_shift_sel_buf/u_cell/X" = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "*u_shift_sel_buf*u_cell/A" = 0, "srch_slice/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chain stitching and lockup latches are added after synthesis; the scan flops take the phase generator's shift select as their scan enable, which is low in functional mode with scan_en low (Smeltworks-SRCH specification, section 6.1)"
+reason = "scan flops, chain stitching and lockup latches are added after synthesis; the scan flops take the phase generator's shift select as their scan enable, which is low in functional mode with scan_en low (Smeltworks-SRCH specification, section 6.1), and a slice reads its scan_in only then"
 
 [[allow]]
 what   = "latch"

@@ -15,6 +15,13 @@ The picture shows the placed top as a placement density map: the four slices
 buffers at its west end, the PN table at its east end and the Hadamard
 buffer along the north slices (run r14).
 
+![Top layout as streamed from development run r15a, drawn by KLayout](runs/img/srch_top_layout.png)
+
+The top as streamed in development run r15a (capped detailed route, no ECO;
+drawn by flow/scripts/gds_picture.py): the four slices, each with its table
+bar across its middle, the segment buffers and the PN table at the spine's
+west and east ends, and the Hadamard buffer along the north slices.
+
 ![Slice layout as streamed, drawn by KLayout](runs/img/srch_slice_layout.png)
 
 The signed-off slice as streamed (run r14): its four tables in a bar across
@@ -30,7 +37,7 @@ sign-off will measure.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r14, 4cac233 |
-| Clock, slow corner, top | 8.477 ns | at its global route, placement parasitics: -0.79 ns at 45 endpoints (open) | r14 |
+| Clock, slow corner, top | 8.477 ns | sign-off of a development route without ECO: setup -4.841 ns at 253 endpoints, hold -0.188 ns (fast) and -0.479 ns (mbist) (open) | r15a |
 | Longest pass | 560 cycles | 544 cycles (bench workload) | r01, 68eac93 |
 | Sweep of one segment | 49,152 cycles | 46,908 cycles (bench workload) | r01, 68eac93 |
 | Slice cells | estimate 17,000, ceiling 34,000 | 24,841 synthesized, 23,686 without buffers and ties | r01, cb21e53 |
@@ -44,10 +51,10 @@ sign-off will measure.
 | Bench | all runs pass, under 40 s | 7 of 7 pass, 35 s at the top | 971873c |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open) | r11, 971873c |
 | Coverage | 90% lines and branches | 99.3% lines, 98.1% branches at the top; in CI | aaf3baa |
-| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top at its global route, placement parasitics: clk_core 0.919 ns, shift phase 3 1.012 ns, crossing pairs 0.381 ns (open) | r14 |
+| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top at its global route 0.919 ns, phase 3 1.012 ns, crossing pairs 0.381 ns; with the ECO's clock repair in a trial on that database 0.763, 0.687 and 0.219 ns; not yet measured on a final top (open) | r14, r15 |
 | Hold buffers | under 10% of cell area | slice 4.02% (final); top 4.63% at its global route | r14 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top not signed off | r14 |
-| DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top not signed off | r14 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top 5.33% on VSS at 165.5 mW (sign-off of r15a, open) | r14, r15a |
+| DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top 131 DRC and 58 LVS shorts, nearly all in the report FIFO's corner (sign-off of r15a, open) | r14, r15a |
 
 ## Status
 
@@ -63,16 +70,27 @@ four-state run, floorplan) pass.
 
 The top's spine macros were moved to the spine's ends (run r14), which took
 its global route from an overflow of 3,892 to 39. Its scan shift simulation
-passes all 16 chains on the placed netlist. Its detailed route had not
-converged when this was written (77 violations after fourteen rounds), so the
-top has no final database, GDS or whole sign-off run yet, and `make signoff`
-has not run end to end.
+passes all 16 chains on the placed netlist. The flow's detailed route of the
+top (run r15) was stopped at 77 violations after sixteen rounds. In a
+capped route of the same database the violations gather in one corner at
+the spine's east end, among the report FIFO, the PN table's BIST and the
+right-edge ports. So the flow's own top has
+no final database yet, and `make signoff` has not run end to end.
+
+To list every remaining miss, a development route capped at seven rounds
+(727 router violations) was finished, streamed to GDS and given a whole
+sign-off run in all four modes (run r15a, runs/r15_top_route.rst): SIGNOFF
+FAIL with 18 checks passing. Its misses are listed in signoff/pending and in
+the run record. The ECO stage now also repairs the top's clock skew; its
+first run on the top (r15b, with its router rounds cut) is recorded in the
+same file.
 
 The following items are open, each with its figure in signoff/pending:
 
-- the top's sign-off run and the project's checks on the final top;
-- the top's skew at its tree: clk_core 0.919 ns, shift phase 3 1.012 ns and
-  crossing pairs of clk_core and clk_cfg 0.381 ns, at placement parasitics;
+- the top's detailed route in the report FIFO's corner, and the top's
+  sign-off: setup, hold, electrical and clock-slew misses, IR drop 5.33%,
+  antenna, DRC and LVS;
+- the top's skew on a final database;
 - the top's logic over its 28,000-cell ceiling and the top's mutant bar.
 
 ## Use
