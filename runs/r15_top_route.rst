@@ -168,7 +168,8 @@ measures them.
 Fixes since, each in the flow or the configuration: the structure and
 equivalence entries of the top's configuration (axi_wdata[30:28] allowed
 with the register map as reason; the shift select and the slices' scan_in
-held low for the comparison); the ECO names cloned gates without slashes
+held low for the comparison: equiv and rtl then pass on r15a's netlist, in a
+run of those two checks alone); the ECO names cloned gates without slashes
 (STA-1650 stopped the skew check on r15a's SPEF); the ECO's legalization
 retries with a wider displacement (83 of 3,530 new cells found no site, run
 r15b).
