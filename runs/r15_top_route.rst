@@ -173,3 +173,65 @@ run of those two checks alone); the ECO names cloned gates without slashes
 (STA-1650 stopped the skew check on r15a's SPEF); the ECO's legalization
 retries with a wider displacement (83 of 3,530 new cells found no site, run
 r15b).
+
+ECO on the top (r15b)
+=====================
+
+r15b runs the flow's ECO stage (flow/scripts/eco.tcl) on r15a's routed
+database, as a development run with its router rounds cut to four
+(ECO_DROUTE_END_ITER = 3), one antenna round asked for and the second
+round left out, so that it would end within the session.
+
+Before the ECO, on r15a's extracted parasitics in the stage's two-corner
+session: setup -4.841 ns (TNS -238.6) slow, hold -0.188 ns fast; 49 slew,
+20 capacitance and 4 fanout misses.
+
+The clock ECO on the extracted database: clk_core sinks 4.642 to 5.623 ns
+(slice registers by the view's insertion), 11 subtrees padded with 23
+buffers below 5.043 ns; behind their muxes phase 3's group spans 2.832 to
+3.355 ns and clk_cfg 3.647 to 3.788 ns, so 4 of the 19 cfg pads (0.142 ns
+each) moved ahead of the mux; the crossing pairs, -0.726 to -0.298 ns with
+the padding, took 4 more pads ahead of the mux, for an expected -0.160 to
++0.268 ns.
+
+Repair: repair_design 16 buffers on 86 nets, 6 table pin and 19 load-split
+buffers, 1 clock pin buffer; setup repair on 271 endpoints (125 cells
+upsized, not all repaired); hold repair on 2,294 endpoints with 1,982 hold
+buffers at the 0.13 ns margin. Of 3,530 new or resized cells, 83 found no
+site within the default displacement (DPL-0036), which stopped the first
+attempt; the stage now retries wider.
+
+Rerouting: 5,699 nets lost their wires, but OpenROAD's detailed route then
+started over the whole top (38,177 violations in its first round) and, cut
+at four rounds, left 7,204 violations and 6.21 m of wire against r15a's
+4.78 m. Antenna repair added 162 diodes and another 11, and each repair ran
+the router again from its first round (14,046 and then 21,206 and more
+violations). An ECO on the routed top therefore cannot reroute a few
+thousand nets as the slice's ECO does: at the top it needs the router's
+full rounds, or fewer changed nets.
+
+After the third reroute (20,808 violations) the stage stopped with a Tcl
+error ("invalid command name }", at line 311 of eco.tcl): the script had
+been edited while the stage ran, and OpenROAD reads a script as it runs it.
+So r15b left no ECO database, finish, GDS or sign-off run; no skew, hold
+buffer, scan, MBIST or shift IR figure of a final top exists from it. The
+edit (clone names without slashes) stands in the committed script.
+
+What r15b showed for the next run:
+
+- The top's ECO reroutes from scratch. At 3,530 changed cells the router
+  starts over the whole top, and every antenna repair does again; the
+  detailed route also repairs antennas on its own once diodes are known
+  (11 diodes after the second route with no repair asked for). Hold repair
+  at the 0.13 ns margin is most of the change (1,982 buffers).
+- The report FIFO's corner must route before the ECO: the flow's own route
+  stalls there at 77 violations, and r15a's misses in drc, lvs and routing
+  sit there too.
+- The clock ECO's figures on the extracted database are in line with the
+  trial, but are unchecked by the skew check on a final database.
+- Clock slew at the typical corner (224.5 ps against 150 ps on 25 pins)
+  is not caught by the ECO's leaf-buffer step, which looks for 250 ps at
+  the slow corner only where a register hangs on a trunk net.
+- IR drop: VSS drops 5.33% and VDD 2.78% with the supplies at the six taps
+  per rail, against 1.2%; the VSS peak sits in the spine at a clock buffer
+  (1,979.76, 1,655.25 um).

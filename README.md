@@ -82,8 +82,9 @@ To list every remaining miss, a development route capped at seven rounds
 sign-off run in all four modes (run r15a, runs/r15_top_route.rst): SIGNOFF
 FAIL with 18 checks passing. Its misses are listed in signoff/pending and in
 the run record. The ECO stage now also repairs the top's clock skew; its
-first run on the top (r15b, with its router rounds cut) is recorded in the
-same file.
+first run on the top (r15b, with its router rounds cut) showed that an ECO
+of this size makes the router start over the whole top, and it stopped
+before saving; the same file records what it found.
 
 The following items are open, each with its figure in signoff/pending:
 
