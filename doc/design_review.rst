@@ -208,7 +208,7 @@ DR-8    logic cells against the estimates (``make check-size``)     top over
 DR-9    slice global route, centre channel overflow                 pass
 DR-10   top clock tree with the skew and hold-buffer checks         fail
 SR-1    phase test, as DR-4                                         pass
-SR-2    timing with the 0.2 ns clk_cfg arrival spread               placed
+SR-2    timing with the 0.2 ns clk_cfg arrival spread               fail
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
 SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench reset_cycles: rst_cfg_n in each cycle of a load       pass
@@ -224,6 +224,9 @@ between clk_core and clk_cfg over the register pairs that exchange data
 against 0.3 ns, with hold buffers at 4.63% of the cell area: DR-10 fails on
 the skew limits. DR-6's MBIST simulation ran on the placed top with the
 routed slice, not yet on the final top. SR-2 is timed at placement, with the spread in the constraints of
-every mode, but not yet with extracted parasitics. The SR-5 run sweeps the
+every mode; the whole sign-off run of development route r15a (extracted,
+no ECO) misses hold on 313 clk_cfg-to-clk_core shadow loads at the fast
+corner by up to 0.188 ns with the spread applied, which the ECO's hold
+repair is there to mend but has not yet run through on the top. The SR-5 run sweeps the
 reset across an immediate load while the search is stopped, not across a
 dwell boundary while it runs.
