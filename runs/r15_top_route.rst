@@ -235,3 +235,26 @@ What r15b showed for the next run:
 - IR drop: VSS drops 5.33% and VDD 2.78% with the supplies at the six taps
   per rail, against 1.2%; the VSS peak sits in the spine at a clock buffer
   (1,979.76, 1,655.25 um).
+
+Project checks on r15a
+======================
+
+On r15a's final database (no clock ECO), with its clone names flattened
+and extracted again for the check (flow/scripts/check_skew.py, slow corner):
+
+=====================================  ==========  =========
+Figure                                 Measured    Limit
+=====================================  ==========  =========
+clk_core, slice registers in           0.994 ns    0.8 ns
+clk_cfg                                0.141 ns    0.8 ns
+shift phases 0 to 3                    0.765,      0.8 ns
+                                       0.796,
+                                       0.744,
+                                       1.102 ns
+clk_core to clk_cfg, crossing pairs    -0.696 ns   0.3 ns
+clk_test                               0.125 ns    0.8 ns
+Hold buffers (check_holdbuf.tcl)       4.63%       10%
+=====================================  ==========  =========
+
+DR-10 fails on r15a as it did at r14's global route; the clock ECO that
+passed the check in the trial has not reached a final database.
