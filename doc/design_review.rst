@@ -200,9 +200,9 @@ DR-4    phase test, scan_en falling at every point of a frame       pass
 DR-4    shift, capture, shift edge count: final slice, placed top   pass
 DR-5    ``make check-scan`` on the placed slice netlist             pass
 DR-5    the same on the final slice and the placed top              pass
-DR-5    the same on the final top                                   not run
+DR-5    the same on the final top (development route r15a)          pass
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
-DR-6    MBIST simulation of all 20 macros on the final netlist      not run
+DR-6    MBIST of all 20 macros, final netlist of r15a               pass
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     top over
 DR-9    slice global route, centre channel overflow                 pass
@@ -222,8 +222,9 @@ longer allows. The top's tree of run r14, at its global route, gives
 clk_core 0.919 ns and shift phase 3 1.012 ns against 0.8 ns, and 0.381 ns
 between clk_core and clk_cfg over the register pairs that exchange data
 against 0.3 ns, with hold buffers at 4.63% of the cell area: DR-10 fails on
-the skew limits. DR-6's MBIST simulation ran on the placed top with the
-routed slice, not yet on the final top. SR-2 is timed at placement, with the spread in the constraints of
+the skew limits. DR-5's shift simulation (16 chains, 5,588 edges a phase) and DR-6's MBIST
+simulation (20 SRAMs, March C-) pass on the final netlist of development
+route r15a with the final slice; the flow's own top has no final netlist yet. SR-2 is timed at placement, with the spread in the constraints of
 every mode; the whole sign-off run of development route r15a (extracted,
 no ECO) misses hold on 313 clk_cfg-to-clk_core shadow loads at the fast
 corner by up to 0.188 ns with the spread applied, which the ECO's hold

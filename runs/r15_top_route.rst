@@ -258,3 +258,8 @@ Hold buffers (check_holdbuf.tcl)       4.63%       10%
 
 DR-10 fails on r15a as it did at r14's global route; the clock ECO that
 passed the check in the trial has not reached a final database.
+
+On r15a's final netlist with the final slice's: the scan shift simulation
+(flow/scripts/check_scan.py) passes all 16 chains of 1,392 to 1,394 flops
+with 5,588 clock edges a phase, and the MBIST simulation
+(flow/scripts/check_mbist.py) passes all 20 SRAMs (March C-, 5,120 cycles).
