@@ -136,7 +136,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,srch_top,top_cts,$(TOP_SDC),$(TOP_ENV))
 
 $(TOP)/groute_final.stamp: $(TOP)/cts.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/top_route.tcl \
-                           flow/scripts/rebuffer_chains.tcl FORCE
+                           flow/scripts/rebuffer_chains.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_balance.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/groute_final.odb: $(TOP)/groute_final.stamp

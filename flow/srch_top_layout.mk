@@ -40,11 +40,13 @@ export LOCKUP_LATCH        = sg13g2_dllrq_1
 # =============================================================================
 # TopMetal1 straps share the slices' pitch and fall halfway between their
 # stripes; both TopMetal layers are wider than the platform's 2.2 um.
+# SLICE_TM1_OFFSET is the centre of the slice's first stripe (VSS) from its
+# west edge, as in the slice abstract.
 export RAIL_WIDTH          = 0.44
 export TM1_WIDTH           = 6.0
 export TM1_PITCH           = 75.6
-export SLICE_TM1_OFFSET    = 13.6
-export TM2_WIDTH           = 6.0
+export SLICE_TM1_OFFSET    = 18.88
+export TM2_WIDTH           = 10.0
 export TM2_PITCH           = 75.6
 export COLLECTOR_WIDTH     = 8.0
 export COLLECTOR_SPACING   = 2.0

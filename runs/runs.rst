@@ -30,4 +30,7 @@ r14   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,63
 r14   srch_top    global route   -0.79   --       -0.049  39        --    1,042,491  r14_top_floorplan.rst
 r15   srch_top    detail route   --      --       --      --        77 *  --         r15_top_route.rst
 r15a  srch_top    sign-off       -4.841  -238.3   -0.065  --        131   1,044,461  r15_top_route.rst
+r16   srch_top    global route   --      --       --      198       --    --         r16_top_spine.rst
+r17   srch_top    global route   -5.472  -151.9   -0.434  19        --    --         r16_top_spine.rst
+r18   srch_top    global route   -0.317  -0.78    +0.034  12        --    --         r16_top_spine.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

@@ -1518,6 +1518,40 @@ module srch_tb;
       read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY);
     end
 
+    // COMMIT written in a core reset loads once the core runs
+    core_edge();
+    rst_core_n = 1'b0;
+    repeat (4) cfg_edge();
+    load_probe(18'h03333, 18'h04444);
+    write_expect(REG_COMMIT, 32'h1, OKAY);
+    repeat (16) core_edge();
+    rst_core_n = 1'b1;
+    repeat (200) core_edge();
+    read_probe(got0, got1);
+    if (got0 !== 18'h03333 || got1 !== 18'h04444)
+      fail($sformatf("COMMIT from a core reset loaded %05h %05h, expected 03333 04444", got0, got1));
+    read_expect(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, OKAY);
+
+    // The same with the configuration reset asserted before the core leaves
+    // its reset. COMMIT and the registers hold until the fifth clk_cfg edge,
+    // and the core must not load them in that window.
+    core_edge();
+    rst_core_n = 1'b0;
+    repeat (4) cfg_edge();
+    load_probe(18'h05555, 18'h06666);
+    write_expect(REG_COMMIT, 32'h1, OKAY);
+    repeat (16) core_edge();
+    rst_cfg_n = 1'b0;
+    repeat (4) core_edge();
+    rst_core_n = 1'b1;
+    repeat (16) core_edge();
+    rst_cfg_n = 1'b1;
+    repeat (200) core_edge();
+    read_probe(got0, got1);
+    if (got0 !== 18'h0 || got1 !== 18'h0)
+      fail($sformatf("core left its reset during a configuration reset and loaded %05h %05h", got0, got1));
+    check_rw_reset();
+
     // Leave everything at reset
     core_reset_pulse(16);
     cfg_reset_pulse(8);

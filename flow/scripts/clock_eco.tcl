@@ -1,8 +1,10 @@
 # =============================================================================
-# clock_eco.tcl : Skew repair of the top's clock trees on the routed database
+# clock_eco.tcl : Skew repair of the top's clock trees
 # =============================================================================
-# Sourced by eco.tcl at the top, ahead of timing repair, with the extracted
-# parasitics loaded and the func SDC read. Run r14's tree, timed at its
+# Sourced by top_route.tcl ahead of the global route, on placement
+# parasitics, and again by eco.tcl on the routed database with the
+# extracted parasitics loaded; both times ahead of timing repair, with the
+# func SDC read. Run r14's tree, timed at its
 # global route with placement parasitics at the slow corner, missed the
 # skew limits of the checks document (section 2.5) three ways:
 # - clk_core: 0.919 ns with the slices' registers in. Top registers started

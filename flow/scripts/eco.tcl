@@ -79,6 +79,7 @@ if { $level == "srch_top" } {
 unset_case_analysis [get_ports scan_mode]
 if { $level == "srch_top" } {
   unset_case_analysis [get_pins $shift_select_pin]
+  unset_case_analysis [get_pins $bist_enable_pin]
   # no path through the shift select in this session, as in top_route.tcl
   set_false_path -through [get_pins $shift_select_pin]
 } else {
@@ -211,8 +212,15 @@ proc repair_hold { margin } {
   }
 }
 # Sign-off found 0.049 ns of fast-corner hold missing on a path that this
-# stage had passed at a margin of 0.08 ns (run r11), so the margin is 0.13.
-repair_hold 0.13
+# stage had passed at a margin of 0.08 ns (run r11), so the slice's margin
+# is 0.13. At the top, 0.13 ns here took 1,982 hold buffers, and the router
+# then started over the whole top (run r15b), so the top takes the route
+# stage's 0.05 ns, in both rounds.
+if { $level == "srch_top" } {
+  repair_hold 0.05
+} else {
+  repair_hold 0.13
+}
 puts "reset tree buffers resized after hold repair: [upsize_reset_tree]"
 mend_electrical
 puts "after hold repair: table pin buffers $::pin_buffers, load split buffers $::cap_buffers"

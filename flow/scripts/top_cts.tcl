@@ -40,6 +40,16 @@ foreach net [concat $core_roots $cfg_roots] {
 puts "clock roots: $root_names"
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+# Sign-off wants a buffer between every switching port and its logic (95
+# ports had none in run r15a). buffer_ports passes by an input under case
+# analysis, so scan_mode's case is lifted for this step.
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set_case_analysis 0 [get_ports scan_mode]
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 # Leaves of 8 for the kit's fanout limit. The slice views are written from
@@ -170,6 +180,15 @@ report_corners
 # capture and shift paths are repaired too.
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_pins $shift_select_pin]
+# The BIST enable is left free too, so that the paths that only the mbist
+# mode times are repaired as well (run r15a missed hold there by 0.479 ns,
+# on the Hadamard buffer's BIST address).
+unset_case_analysis [get_pins $bist_enable_pin]
+# The shift select changes only while clk_core and clk_cfg are stopped
+# (specification, section 6.1), so it is no path here, as in the route
+# stage, where timed to every scan enable it read -2.8 ns of hold at
+# 22,000 pins (run r14).
+set_false_path -through [get_pins $shift_select_pin]
 repair_design
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose

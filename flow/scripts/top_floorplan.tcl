@@ -160,9 +160,25 @@ foreach inst $buffers {
     -orientation MX
   set x [expr { $x + [macro_width $inst] + $halo_um }]
 }
-# PN table: east end, south side
+# PN table: east end, south side, east of the east slices' ports. Flush
+# with the core edge (run r15), it left the report FIFO, its clock tree and
+# the right-edge ports 290 um of the spine's height, where the cells reached
+# 95 to 108% of the area after the tree and detailed routing stalled. Moved
+# to the spine's centre (run r16), it overflowed global routing where the
+# spine's east-west nets passed between it and the Hadamard buffer. Here it
+# leaves a strip at the east edge, so that the ports take the spine's whole
+# height.
+set port_east1 0
+foreach iterm [[slice_instance 1] getITerms] {
+  if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+    set port_east1 [expr { max($port_east1, [[$iterm getBBox] xMax] / double($dbu)) }]
+  }
+}
 foreach inst $pn_table {
-  set x [expr { $core_x2 - $halo_um - [macro_width $inst] }]
+  set x [expr { $port_east1 + $flow_setting(MACRO_CHANNEL) }]
+  if { $x + [macro_width $inst] + $halo_um > $core_x2 } {
+    error "the PN table does not fit east of slice 1's ports"
+  }
   place_macro -macro_name [$inst getName] -location [list [snap $x] [snap [expr { $spine_y1 + $halo_um }]]] \
     -orientation MX
 }
@@ -254,10 +270,6 @@ foreach { pattern side } $flow_setting(PIN_SIDES) {
     set range [list [expr { $centre_x - $centre_span }] [expr { $centre_x + $centre_span }]]
   } elseif { $side == "bottom" } {
     set range [list [expr { $centre_x - $test_span }] [expr { $centre_x + $test_span }]]
-  } elseif { $side == "right" } {
-    # above the PN table, which stands at the east end
-    set range [list [expr { [[[lindex $pn_table 0] getBBox] yMax] / double($dbu) + 10.0 }] \
-                    [expr { $spine_mid + $spine_half }]]
   } else {
     set range [list [expr { $spine_mid - $spine_half }] [expr { $spine_mid + $spine_half }]]
   }

@@ -28,10 +28,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Mesh
 # =============================================================================
 # The TopMetal1 straps fall halfway between the slices' own stripes, which
-# share their pitch: west slice edge + stripe offset + half a pitch.
+# share their pitch with VSS and VDD half a pitch apart: west slice edge +
+# first stripe's centre + a quarter pitch. A strap closer than the TopMetal1
+# spacing to a stripe is dropped by pdngen over the whole slice.
 set west_slice [slice_instance 0]
 set slice_x    [expr { [[$west_slice getBBox] xMin] / double($dbu) }]
-set tm1_offset [expr { fmod($slice_x + $flow_setting(SLICE_TM1_OFFSET) + $flow_setting(TM1_PITCH) / 2, $flow_setting(TM1_PITCH)) }]
+set tm1_offset [expr { fmod($slice_x + $flow_setting(SLICE_TM1_OFFSET) + $flow_setting(TM1_PITCH) / 4, $flow_setting(TM1_PITCH)) }]
 set core_x     [expr { [[$block getCoreArea] xMin] / double($dbu) }]
 
 # The collector is a ring in the die margin; its TopMetal2 sides along the
@@ -103,6 +105,39 @@ foreach name { VDD VSS } {
     }
   }
   puts "taps on $name: [llength [$bterm getBPins]]"
+}
+
+# =============================================================================
+# Straps over the slices
+# =============================================================================
+# pdngen drops a strap that falls within the TopMetal1 spacing of a slice
+# stripe over the whole slice, without a message. Until run r18 every strap
+# over the slices was lost so, and the spine was fed by the ring's sides
+# alone (5.33% static drop on VSS). Each slice must be crossed by at least
+# ten straps a rail.
+set tm1 [$tech findLayer TopMetal1]
+foreach name { VDD VSS } {
+  foreach index { 0 1 2 3 } {
+    set box [[slice_instance $index] getBBox]
+    set length 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] || [$wire getTechLayer] != $tm1
+             || [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax] } {
+          continue
+        }
+        set overlap [expr { min([$wire yMax], [$box yMax]) - max([$wire yMin], [$box yMin]) }]
+        if { $overlap > 0 } {
+          incr length $overlap
+        }
+      }
+    }
+    set straps [expr { double($length) / [$box getDY] }]
+    puts [format "TopMetal1 %s over slice %d: %.1f straps" $name $index $straps]
+    if { $straps < 10 } {
+      error "TopMetal1 $name crosses slice $index with [format %.1f $straps] straps' length, under 10"
+    }
+  }
 }
 
 check_power_grid -net VDD

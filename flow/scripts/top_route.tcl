@@ -74,6 +74,21 @@ if { $route_stage == "global" } {
   puts "fanout buffers resized: $resized"
 
   # ===========================================================================
+  # Clock skew
+  # ===========================================================================
+  # The clock ECO (clock_eco.tcl) runs here on placement parasitics, ahead
+  # of the route and of timing repair, under the func SDC's case analysis.
+  # In run r15b it ran only in the ECO stage on the routed top: its pads and
+  # the hold repair that followed them (1,982 buffers) changed 5,699 routed
+  # nets, and the detailed router then started over the whole top. The ECO
+  # stage runs it again on extracted parasitics, where it trims what the
+  # route changed.
+  estimate_parasitics -placement
+  set ::eco_touched [dict create]
+  source [file dirname [info script]]/clock_eco.tcl
+  legalize
+
+  # ===========================================================================
   # Diodes
   # ===========================================================================
   # The slice abstract carries no antenna values, so the wiring that joins a
@@ -184,6 +199,7 @@ if { $route_stage == "global" } {
   # scan_mode and the shift select are left free, as in the clock tree stage.
   unset_case_analysis [get_ports scan_mode]
   unset_case_analysis [get_pins $shift_select_pin]
+  unset_case_analysis [get_pins $bist_enable_pin]
   # Left free, the shift select is timed from its clk_test register to every
   # scan enable, against clk_core and clk_cfg (hold -2.8 ns at 22,000 pins in
   # run r14). It changes only while those clocks are stopped (specification,
@@ -197,6 +213,9 @@ if { $route_stage == "global" } {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  # A margin of 0.08 ns took about 1,700 hold buffers into the full spine
+  # here; legalizing them moved cells by up to 338 um, and setup fell from
+  # 0.05 to -5.47 ns (run r17).
   repair_timing -hold  -hold_margin  0.05
   global_route -start_incremental
   legalize

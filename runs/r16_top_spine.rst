@@ -1,0 +1,102 @@
+==========================================================
+r16 to r18: the spine's east end, port buffers and the grid
+==========================================================
+
+Runs r16 to r18 take the top from its floorplan again, with the slice of run
+r14 unchanged. Each was judged at the clock tree and the global route before
+any detailed routing.
+
+The east end in run r15
+=======================
+
+Cell area in 100 x 50 um bins, from r15's databases: the spine above the PN
+table at the east end (x 3,000 to 3,400 um, y 1,376 to 1,666 um) held 70 to
+86% of each bin after placement and 95 to 108% after the clock tree. The
+tree stage added the report FIFO's clock tree (about 200 buffers there),
+hold buffers (445 in that corner) and the shift select's fanout buffers. The
+right-edge ports stood in 215 um of edge above the table. Of r15's clock
+tree stage's 2,382 hold buffers, 1,456 drive scan data (SCD) pins and 394
+data pins.
+
+r16: the PN table at the spine's centre
+=======================================
+
+The table went to the south side west of slice 1's ports (x 2,055 to
+2,472 um), and the right-edge ports took the spine's whole height.
+
+- Clock tree: setup +0.066 ns, hold -0.002 ns (two-corner session), 2,849
+  hold buffers (4.64% of cell area).
+- Global route: 198 cells over capacity, 307 in all, between x 1,800 and
+  2,200 um, where the spine's east-west nets pass between the table and
+  the Hadamard buffer's east end. The table's old place was better, and the
+  run was stopped.
+
+r17: the table at the east end, clear of the edge
+=================================================
+
+The table stands 30 um east of slice 1's last port (x 2,885 to 3,302 um),
+which leaves an 85 um strip at the east edge, and the ports take the
+spine's whole height.
+
+- Global route: 19 cells over capacity, 28 in all (r14: 39), at the table's
+  north-east corner and at the Hadamard buffer's west end.
+- The route stage's hold repair at 0.08 ns found 1,754 endpoints and grew
+  the area by 0.3% of the core. Legalizing the new cells moved cells by
+  320,000 um in all and up to 338 um, the wire length estimate grew by 9%,
+  and setup went from +0.051 ns (the repair's own figure) to -5.472 ns at the
+  stage's end. The margin is 0.05 ns again, and the ECO stage at the top
+  repairs to 0.05 ns too.
+
+Fixes in the same runs
+======================
+
+- Port buffers: the tree stage puts a buffer at every port (87 inputs and
+  129 outputs; r15a had 95 ports that met logic without one).
+- The tree stage holds no path through the shift select, as the route
+  stage does, and lets the BIST enable free, so that the paths that only
+  mbist times are repaired too (r15a missed hold there by 0.479 ns).
+- The clock ECO runs in the route stage ahead of the global route, on
+  placement parasitics, and again in the ECO stage. On r17: clk_core sinks
+  5.079 to 5.870 ns, 14 subtrees padded with 19 buffers, 4 of the 19 cfg
+  pads ahead of the mux and 2 more, for an expected -0.115 to +0.246 ns
+  between the crossing pairs.
+
+The grid over the slices
+========================
+
+Of r15a's 5.33% static drop on VSS, 3.24% came from the TopMetal2 collector
+between the north-east tap and the east corner and 1.28% from the
+TopMetal1 ring side at the die edge. The top's TopMetal1 straps existed only
+over the spine: the strap offset took the slice grid's pdngen offset (13.6
+um from the slice's core) for its first stripe's centre (18.88 um from the
+slice's edge) and added half a pitch, which put every strap 1.18 to 1.30 um
+from a slice stripe, under the TopMetal1 spacing of 1.64 um, and pdngen
+dropped them over the whole slice without a message. The straps now fall a
+quarter pitch from the first stripe, in the middle of the 35.6 um gaps, and
+the TopMetal2 straps are 10 um wide. The grid stage fails when a slice is
+crossed by less than ten straps' length a rail; on r18 each slice has 22 a
+rail. With the offset of -0.02 um (a strap on a stripe) the stage stopped
+with "TopMetal1 VDD crosses slice 0 with 0.0 straps' length, under 10".
+
+Estimate, not sign-off: OpenROAD's analyze_power_grid on r15a's database
+with the grid rebuilt, the six taps as sources and sign-off's per-instance
+power of r15a (165.5 mW). The same method on the unchanged grid gave
+sign-off's 5.33% and 2.78% exactly. The new grid: 0.45% on each rail.
+
+r18
+===
+
+r17's floorplan with the grid fixed and the hold margins above.
+
+- Clock tree: setup +0.064 ns, hold +0.038 ns, 2,186 hold buffers (3.61% of
+  987,877 um2).
+- Clock ECO in the route stage: clk_core sinks 4.408 to 5.127 ns, 6
+  subtrees padded with 7 buffers, 2 of the 14 cfg pads ahead of the mux and
+  2 more, for an expected -0.320 to +0.254 ns between the crossing pairs.
+- Global route: 12 cells over capacity, 25 in all, every one at the PN
+  table's north-east corner (x 3,290 to 3,391 um, y 1,346 to 1,375 um),
+  where the nets of the ports beside the table turn up the strip.
+- Repair: setup on 10 endpoints, hold on 756 endpoints with 293 hold
+  buffers; legalization moved cells by 80,900 um in all and up to 130 um.
+- End of stage, two-corner session: setup -0.317 ns (TNS -0.78) slow, hold
+  +0.034 ns fast, no antenna violation left after 3 rounds.
