@@ -17,6 +17,8 @@ TOP_ROUTE_OPENROAD := openroad -no_init -threads $(TOP_ROUTE_CORES) -exit
 PYTHON     := python3
 STAMP      := $(PYTHON) flow/scripts/stamp.py
 SIGNOFF    := signoff
+# cores for sign-off's checks, which run side by side
+SIGNOFF_CORES ?= 8
 
 # RTL lists as the sign-off design files give them
 rtl_of      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')

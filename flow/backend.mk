@@ -110,7 +110,7 @@ $(SLICE_VIEWS)/srch_slice_%.lib: $(SLICE)/views.stamp
 # Sign-off
 # =============================================================================
 slice-signoff: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v
-	$(SIGNOFF) run signoff/srch_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/srch_slice
+	$(SIGNOFF) run signoff/srch_slice.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/srch_slice
 
 # =============================================================================
 # Top clock tree, routing, ECO and finish
@@ -180,4 +180,4 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	    || { tail -30 $(TOP)/logs/stream_gds.log; exit 1; }
 
 top-signoff: $(TOP)/final.gds $(TOP)/final.odb $(TOP)/synth.v
-	$(SIGNOFF) run signoff/srch_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/srch_top
+	$(SIGNOFF) run signoff/srch_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/srch_top

@@ -100,3 +100,44 @@ r17's floorplan with the grid fixed and the hold margins above.
   buffers; legalization moved cells by 80,900 um in all and up to 130 um.
 - End of stage, two-corner session: setup -0.317 ns (TNS -0.78) slow, hold
   +0.034 ns fast, no antenna violation left after 3 rounds.
+
+Detailed route of r18
+=====================
+
+The flow's detailed route on 12 threads, 83 minutes in all. Violations by
+round: 31,654, 13,787, 12,609, 490, 93, 55, 50, 50, 5, then 1 from the
+eleventh round and 0 after 35 minutes. The antenna rounds found 29 nets
+(38 diodes; the reroute took 32 minutes, 22 of them in one tile), then 3
+nets (3 diodes) and 1 net (1 diode), each rerouted to 0 violations; one
+net is left over the ratio after the third round. Wire: 4.395 m.
+
+ECO and finish of r18
+=====================
+
+The flow's ECO stage on r18's routed top took 40 minutes.
+
+- Extracted, before repair: setup -1.699 ns slow, hold -0.017 ns fast.
+- Clock ECO: clk_core sinks 3.986 to 4.969 ns, 9 subtrees padded with 13
+  buffers, no cfg pad moved, one more ahead of the mux, for an expected
+  -0.364 to +0.234 ns between the crossing pairs.
+- The reset walk enlarged 1,326 reset buffers to the 8x size. Repair:
+  repair_design 32 buffers on 94 nets, 2 table pin and 37 load-split
+  buffers, one clock pin buffer; setup repair on 118 endpoints (93 cells
+  upsized, -0.609 ns left in the repair's own view); hold repair on 245
+  endpoints with 222 buffers.
+- 1,730 cells changed and 2,163 nets were rerouted: 13,872 violations in the
+  first round, 0 after the eighth, no antenna violation.
+- Extracted again: setup -6.772 ns slow, hold -0.131 ns fast. The second
+  round (15 repair buffers, 121 hold buffers, 172 cells, 334 nets) rerouted
+  from 8,466 violations to 0, and its antenna rounds from 11 nets to 0.
+- Finish, extracted: setup -4.215 ns (TNS -75.4) slow, hold +0.049 ns slow
+  and +0.048 ns fast.
+
+The worst path is a recovery check of the PN table's BIST read register:
+the reset buffer place10430 drives 1.362 pF at 4.3 ns of slew. The reset
+walk's larger buffers could not all stay in place in the full spine, and
+legalization moved place10430 by 153 um and place10435 by 212 um (from
+(3,143.52, 1,421.28) to (3,143.52, 1,632.96)), away from their loads. r15a,
+whose reset tree kept its placement sizes, passed recovery and removal in
+every mode at every corner (capture +3.37 ns slow). The top's ECO now keeps
+the reset tree's sizes (run r18b).

@@ -93,6 +93,11 @@ if { $level == "srch_top" } {
 # that are already 8x or larger. Repair buffers the reset nets again: in run
 # r11 repair_design put a 1x buffer at 1.44 ns of slew above 208 registers,
 # so the walk runs once more after each repair.
+# The top's reset tree keeps its sizes, and the walk only lists its nets:
+# r15a's sign-off passed recovery and removal in every mode without the
+# upsizing, and in run r18 the 1,326 buffers that it enlarged were legalized
+# in the full spine up to 212 um away, which broke recovery by 4.2 ns.
+set ::upsize_reset [expr { $level != "srch_top" }]
 proc upsize_reset_tree { } {
   set block [ord::get_db_block]
   set reset_buffer [[ord::get_db] findMaster sg13g2_buf_8]
@@ -117,7 +122,7 @@ proc upsize_reset_tree { } {
       if { $driver == "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> size] } {
         break
       }
-      if { $size < 8 } {
+      if { $size < 8 && $::upsize_reset } {
         $driver swapMaster $reset_buffer
         incr resized
       }
@@ -144,6 +149,7 @@ set ::cap_buffers 0
 proc mend_electrical { } {
   with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
   set section ""
+  set mended [dict create]
   foreach line [split $violations "\n"] {
     if { [regexp {^max (slew|capacitance)} $line -> section] } {
       continue
@@ -151,24 +157,39 @@ proc mend_electrical { } {
     if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
       continue
     }
-    set pin  [get_pins $name]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if { $section == "capacitance" } {
+    set pin    [get_pins $name]
+    set inst   [sta::sta_to_db_inst [$pin instance]]
+    set iterm  [$inst findITerm [lindex [split $name /] end]]
+    set macro  [[$inst getMaster] isBlock]
+    if { [dict exists $mended $name] } {
+      continue
+    }
+    dict set mended $name 1
+    # A macro's output over its limits is split like a driver over the
+    # SDC's capacitance. Given to insert_buffer as a load pin, it left the
+    # buffer's input undriven and the net with two drivers (run r18).
+    if { $section == "capacitance" || ($macro && [$iterm isOutputSignal]) } {
       # The limit is the SDC's 300 fF, which a stronger driver does not
       # raise: the driver gets a buffer beside it that takes all its loads.
       set loads {}
-      foreach iterm [[[$inst findITerm [lindex [split $name /] end]] getNet] getITerms] {
-        if { [$iterm isInputSignal] } {
-          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
         }
       }
-      lassign [$inst getLocation] x y
+      if { $macro } {
+        set box [$iterm getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+      } else {
+        lassign [$inst getLocation] x y
+      }
       incr ::cap_buffers
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
         -buffer_name load_split_buffer_$::cap_buffers -net_name load_split_net_$::cap_buffers \
         -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
-    } elseif { $section == "slew" && [[$inst getMaster] isBlock] } {
-      set box [[$inst findITerm [lindex [split $name /] end]] getBBox]
+    } elseif { $section == "slew" && $macro } {
+      set box [$iterm getBBox]
       incr ::pin_buffers
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
         -buffer_name table_pin_buffer_$::pin_buffers -net_name table_pin_net_$::pin_buffers \
@@ -180,11 +201,14 @@ mend_electrical
 
 # A register that the tree hangs on a trunk net sees the trunk's slow edge at
 # its clock pin. Over 250 ps at the slow corner it gets a leaf buffer of its
-# own, which keeps it under sign-off's 150 ps at the typical corner.
+# own, which keeps it under sign-off's 150 ps at the typical corner. At the
+# top, three lockup latch gates reached 182 ps at the typical corner without
+# one (run r18), so the top's bound is 200 ps.
+set clock_pin_slew [expr { $level == "srch_top" ? 0.2 : 0.25 }]
 set leaf_buffers 0
 foreach pin [sta::all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if { ![[$inst getMaster] isBlock] && [get_property $pin slew_max_rise] > 0.25 } {
+  if { ![[$inst getMaster] isBlock] && [get_property $pin slew_max_rise] > $clock_pin_slew } {
     lassign [$inst getLocation] x y
     incr leaf_buffers
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
@@ -355,6 +379,12 @@ set before [snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 20
 upsize_reset_tree
+# Setup is repaired again on the extracted wires: the first round's repair
+# reached -0.609 ns in its own view, and the finished top read -1.41 ns in
+# sign-off (run r18).
+if { $level == "srch_top" } {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
 repair_hold 0.05
 mend_electrical
 reroute_changes $before
