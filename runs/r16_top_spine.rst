@@ -141,3 +141,82 @@ legalization moved place10430 by 153 um and place10435 by 212 um (from
 whose reset tree kept its placement sizes, passed recovery and removal in
 every mode at every corner (capture +3.37 ns slow). The top's ECO now keeps
 the reset tree's sizes (run r18b).
+
+Sign-off of r18
+===============
+
+The flow's own top, finished and streamed, and the whole sign-off run in
+all four modes at the slow, typical and fast corners (signoff 1.6d, 12
+cores, with --record). Verdict SIGNOFF FAIL: 20 checks pass, among them
+routing (no router violation), antenna, ir, power, gatesim, crossings,
+grid, macros, levels and goals; mutants stays open at 25 of 30.
+
+===========  =================================================================
+Check        Misses
+===========  =================================================================
+slack        recovery -4.215 ns (24 endpoints) and setup -1.412 ns (46
+             endpoints, the tracker's energy datapath) at the slow corner
+electrical   slew 69 pins at the slow corner (worst the reset buffers above,
+             5.47 ns), capacitance 6 pins (a wire buffer at 691.7 fF, the
+             Hadamard buffer's A_DOUT[19] at 96.1 fF against 64), fanout 16
+             on the report FIFO's output clock buffer
+clocks       port skew 0.507 ns against 0.5 ns on one slice register; clock
+             slew 181.7 ps against 150 ps at the typical corner on three
+             lockup latch gates
+structure    ten Hadamard buffer output nets with two drivers and ten
+             buffers with no driver, made by the ECO's table pin buffers
+constrained  the ten registers behind those nets are unconstrained
+equiv, rtl   30 and 313 registers differ, behind the same nets
+drc          4 M2.b at slice 0's port edge (866, 1,178 um); nothing else
+lvs          9 shorts, each joining slice ports at a port edge
+===========  =================================================================
+
+Figures: 104,449 timed endpoints, 1,056,260 um2 of cells, 165.3 mW, 4.69 m
+of wire, hold +0.048 ns; static IR 0.43% on VSS and 0.46% on VDD against
+1.2%.
+
+The DRC and LVS faults at the port edges: the slice's abstract leaves
+Metal2 open for 2 um below the port edge, while the pins are 0.72 um deep.
+The top's router runs short jogs 1.16 to 1.36 um inside the edge, under
+neighbouring pins, where the slice's own wiring lands its Via2 pads, and
+so shorts two ports or passes 0.175 um from a pad. A change to the
+abstract that obstructs Metal2 up to the pins and between them, and
+Metal4 whole, was written and checked only as far as its LEF (the top has
+not been routed with it).
+
+r18b: the ECO again
+===================
+
+The ECO stage again on r18's routed top, with the fixes above (reset tree
+sizes kept, macro outputs split, lockup latch gates under 200 ps, setup
+repaired in the second round), a development run beside the sign-off of
+r18, 49 minutes.
+
+- Repair: repair_design 32 buffers on 94 nets, 2 table pin and 35
+  load-split buffers, 3 clock pin buffers; setup on 118 endpoints; hold on
+  245 endpoints with 222 buffers. 404 cells changed, 834 nets rerouted from
+  4,205 violations to 0.
+- Extracted again: setup -0.501 ns slow, hold -0.019 ns fast. Second
+  round: 5 buffers on 101 nets, setup on 67 endpoints, 53 hold buffers; 102
+  cells, 212 nets rerouted to 0 violations; one antenna net left after
+  three antenna rounds.
+- Finish, extracted: setup -0.490 ns (TNS -1.99) slow, hold +0.058 ns slow
+  and +0.043 ns fast.
+
+Sign-off of r18b, checks run alone (slack, electrical, clocks, structure,
+constrained, antenna; no sign-off): structure, constrained and clocks pass
+(port skew and clock slew within their limits); slack misses only
+setup at the slow corner, -0.490 ns on 8 endpoints (the tracker's energy
+datapath) in func, capture and mbist, and every hold check passes;
+electrical 16 slew, 4 capacitance and one fanout pin (the report FIFO's
+output clock buffer at 16); antenna one net, tap_trst_n at its port buffer
+(ratio 1,115 against 200). In a second run of equiv and rtl alone, both
+pass on r18b.
+
+r19 (stopped)
+=============
+
+r18 with the right-edge ports above the PN table only: the tree stage's
+legalization failed on two report FIFO registers (DPL-0036), since the
+corner then held the ports' logic again. The ports keep the spine's whole
+height.

@@ -33,4 +33,6 @@ r15a  srch_top    sign-off       -4.841  -238.3   -0.065  --        131   1,044,
 r16   srch_top    global route   --      --       --      198       --    --         r16_top_spine.rst
 r17   srch_top    global route   -5.472  -151.9   -0.434  19        --    --         r16_top_spine.rst
 r18   srch_top    global route   -0.317  -0.78    +0.034  12        --    --         r16_top_spine.rst
+r18   srch_top    sign-off       -1.412  -15.98   +0.048  --        4     1,056,260  r16_top_spine.rst
+r18b  srch_top    ECO, finish    -0.490  -1.99    +0.043  --        --    --         r16_top_spine.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

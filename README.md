@@ -37,7 +37,7 @@ sign-off will measure.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r14, 4cac233 |
-| Clock, slow corner, top | 8.477 ns | sign-off of a development route without ECO: setup -4.841 ns at 253 endpoints, hold -0.188 ns (fast) and -0.479 ns (mbist) (open) | r15a |
+| Clock, slow corner, top | 8.477 ns | sign-off of the flow's top: recovery -4.215 ns, setup -1.412 ns, hold +0.048 ns (open); its ECO's rerun, slack checked alone: setup -0.490 ns on 8 endpoints, hold passes | r18, r18b |
 | Longest pass | 560 cycles | 544 cycles (bench workload) | r01, 68eac93 |
 | Sweep of one segment | 49,152 cycles | 46,908 cycles (bench workload) | r01, 68eac93 |
 | Slice cells | estimate 17,000, ceiling 34,000 | 24,841 synthesized, 23,686 without buffers and ties | r01, cb21e53 |
@@ -48,13 +48,13 @@ sign-off will measure.
 | Plain channels | at most 40 um | slice gap 31.08 um, plain beside the spine; centre channel under 40 um | r06, r14 |
 | Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; shift simulation passes every chain on the placed top and the final slice | r14, c0d64e4 |
 | Centre channel (DR-9) | no overflow | 0 overflowing cells | r06 |
-| Bench | all runs pass, under 40 s | 7 of 7 pass, 35 s at the top | 971873c |
+| Bench | all runs pass, under 40 s | 7 of 7 pass; 49 s in r18's sign-off, which ran beside the ECO rerun (35 s alone at 971873c) | r18 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open) | r11, 971873c |
 | Coverage | 90% lines and branches | 99.3% lines, 98.1% branches at the top; in CI | aaf3baa |
 | Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top at its global route 0.919 ns, phase 3 1.012 ns, crossing pairs 0.381 ns; with the ECO's clock repair in a trial on that database 0.763, 0.687 and 0.219 ns; not yet measured on a final top (open) | r14, r15 |
 | Hold buffers | under 10% of cell area | slice 4.02% (final); top 4.63% at its global route | r14 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top 5.33% on VSS at 165.5 mW (sign-off of r15a, open) | r14, r15a |
-| DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top 131 DRC and 58 LVS shorts, nearly all in the report FIFO's corner (sign-off of r15a, open) | r14, r15a |
+| Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top 0.43% on VSS and 0.46% on VDD at 165.3 mW (sign-off) | r14, r18 |
+| DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top 4 DRC and 9 LVS shorts, all at the slices' port edges, no router violation (sign-off, open) | r14, r18 |
 
 ## Status
 
@@ -68,30 +68,34 @@ four modes at every corner, and its figures are recorded in runs/signoff.csv.
 The project's checks on the final slice (scan shift, hold buffers, skew,
 four-state run, floorplan) pass.
 
-The top's spine macros were moved to the spine's ends (run r14), which took
-its global route from an overflow of 3,892 to 39. Its scan shift simulation
-passes all 16 chains on the placed netlist. The flow's detailed route of the
-top (run r15) was stopped at 77 violations after sixteen rounds. In a
-capped route of the same database the violations gather in one corner at
-the spine's east end, among the report FIFO, the PN table's BIST and the
-right-edge ports. So the flow's own top has
-no final database yet, and `make signoff` has not run end to end.
-
-To list every remaining miss, a development route capped at seven rounds
-(727 router violations) was finished, streamed to GDS and given a whole
-sign-off run in all four modes (run r15a, runs/r15_top_route.rst): SIGNOFF
-FAIL with 18 checks passing. Its misses are listed in signoff/pending and in
-the run record. The ECO stage now also repairs the top's clock skew; its
-first run on the top (r15b, with its router rounds cut) showed that an ECO
-of this size makes the router start over the whole top, and it stopped
-before saving; the same file records what it found.
+The top now goes through the flow to GDS (runs r16 to r18,
+runs/r16_top_spine.rst). With the PN table clear of the east edge, its
+global route overflows 12 cells, and its detailed route ends with no
+violation after 35 minutes on 12 threads. The grid's TopMetal1 straps,
+which had been dropped over the slices, now cross them, and the top's
+static drop is 0.43% on VSS and 0.46% on VDD at sign-off. The whole
+sign-off run of run r18 ends in SIGNOFF FAIL with 20 checks passing,
+among them routing, antenna, IR, power, gate-level simulation and
+crossings; its misses are listed in signoff/pending. Most of them came
+from two faults of the ECO stage, both fixed since: it enlarged the reset
+tree's buffers (recovery -4.215 ns) and put table pin buffers on macro
+outputs (structure, equivalence). The ECO's rerun on the same route (run
+r18b) leaves setup at -0.490 ns on 8 endpoints and passes hold, clocks,
+structure, constraints, equivalence and the RTL comparison, in runs of
+those checks alone. The remaining
+DRC and LVS faults lie at the slices' port edges, where the slice's
+abstract leaves Metal2 open below the pins.
 
 The following items are open, each with its figure in signoff/pending:
 
-- the top's detailed route in the report FIFO's corner, and the top's
-  sign-off: setup, hold, electrical and clock-slew misses, IR drop 5.33%,
-  antenna, DRC and LVS;
-- the top's skew on a final database;
+- setup on the tracker's energy datapath (-0.490 ns on r18b);
+- DRC and LVS at the slices' port edges, for which a new slice abstract
+  is written but not yet routed;
+- electrical misses (slew, capacitance, the report FIFO's output clock
+  buffer at a fanout of 16) and one antenna net on r18b;
+- a whole sign-off run of the ECO's rerun, and `make signoff` in one
+  piece: its parts (slice sign-off, top sign-off, project checks) ran
+  separately on run r18;
 - the top's logic over its 28,000-cell ceiling and the top's mutant bar.
 
 ## Use
