@@ -201,6 +201,7 @@ DR-4    shift, capture, shift edge count: final slice, placed top   pass
 DR-5    ``make check-scan`` on the placed slice netlist             pass
 DR-5    the same on the final slice and the placed top              pass
 DR-5    the same on the final top (development route r15a)          pass
+DR-5    the same on the flow's final top (run r18)                  pass
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
 DR-6    MBIST of all 20 macros, final netlist of r15a               pass
 DR-7    bench resets and reset_cycles                               pass
@@ -208,7 +209,7 @@ DR-8    logic cells against the estimates (``make check-size``)     top over
 DR-9    slice global route, centre channel overflow                 pass
 DR-10   top clock tree with the skew and hold-buffer checks         fail
 SR-1    phase test, as DR-4                                         pass
-SR-2    timing with the 0.2 ns clk_cfg arrival spread               fail
+SR-2    timing with the 0.2 ns clk_cfg arrival spread               open
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
 SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench reset_cycles: rst_cfg_n in each cycle of a load       pass
@@ -218,16 +219,20 @@ The top's logic is 30,919 cells without buffers, over its 28,000-cell
 ceiling. DR-4 and DR-5 ran on the final slice netlist and on the placed top
 with the final slice (run r14); the first top run found three chains one bit
 short, from phase 0 flops stitched into later phases, which the stitcher no
-longer allows. The top's tree of run r14, at its global route, gives
-clk_core 0.919 ns and shift phase 3 1.012 ns against 0.8 ns, and 0.381 ns
-between clk_core and clk_cfg over the register pairs that exchange data
-against 0.3 ns, with hold buffers at 4.63% of the cell area: DR-10 fails on
-the skew limits. DR-5's shift simulation (16 chains, 5,588 edges a phase) and DR-6's MBIST
-simulation (20 SRAMs, March C-) pass on the final netlist of development
-route r15a with the final slice; the flow's own top has no final netlist yet. SR-2 is timed at placement, with the spread in the constraints of
-every mode; the whole sign-off run of development route r15a (extracted,
-no ECO) misses hold on 313 clk_cfg-to-clk_core shadow loads at the fast
-corner by up to 0.188 ns with the spread applied, which the ECO's hold
-repair is there to mend but has not yet run through on the top. The SR-5 run sweeps the
+longer allows. On the flow's final top of run r18 (extracted, slow corner), the skew
+check gives clk_core 0.980 ns and shift phase 2 0.980 ns against 0.8 ns,
+and 0.512 ns between clk_core and clk_cfg over the register pairs that
+exchange data against 0.3 ns, with hold buffers at 4.90% of the cell area:
+DR-10 fails. After the ECO's rerun on the same route (run r18b) the
+crossing pairs are within 0.287 ns and the phases within 0.791 ns, and
+clk_core misses by 0.006 ns at 0.806 ns. DR-5's shift simulation (16
+chains, 5,588 edges a phase) passes on the final netlist of run r18 with
+the final slice; DR-6's MBIST simulation (20 SRAMs, March C-) passed on
+the final netlist of development route r15a. SR-2 is timed with the spread
+in the constraints of every mode: in the whole sign-off run of r18 every
+hold check passes in every mode and corner (worst +0.048 ns), and setup
+captured by clk_cfg passes; setup misses on 46 clk_core endpoints, led by
+the tracker's datapath, which have not been sorted by launching clock, so
+SR-2 stays open. The SR-5 run sweeps the
 reset across an immediate load while the search is stopped, not across a
 dwell boundary while it runs.

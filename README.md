@@ -46,13 +46,13 @@ sign-off will measure.
 | Slice starting utilization | 53% | 52.8% after scan | r06 |
 | Outline | 1.2:1 | 3,411.36 x 2,842.56 um (1.200) | r07 |
 | Plain channels | at most 40 um | slice gap 31.08 um, plain beside the spine; centre channel under 40 um | r06, r14 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; shift simulation passes every chain on the placed top and the final slice | r14, c0d64e4 |
+| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; shift simulation passes every chain on the final top and the final slice | r14, r18 |
 | Centre channel (DR-9) | no overflow | 0 overflowing cells | r06 |
 | Bench | all runs pass, under 40 s | 7 of 7 pass; 49 s in r18's sign-off, which ran beside the ECO rerun (35 s alone at 971873c) | r18 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open) | r11, 971873c |
 | Coverage | 90% lines and branches | 99.3% lines, 98.1% branches at the top; in CI | aaf3baa |
-| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top at its global route 0.919 ns, phase 3 1.012 ns, crossing pairs 0.381 ns; with the ECO's clock repair in a trial on that database 0.763, 0.687 and 0.219 ns; not yet measured on a final top (open) | r14, r15 |
-| Hold buffers | under 10% of cell area | slice 4.02% (final); top 4.63% at its global route | r14 |
+| Skew | 0.8 ns per domain, 0.3 ns clk_core to clk_cfg | slice 0.525 ns (final, extracted); top final, extracted: clk_core 0.980 ns, phase 2 0.980 ns, crossing pairs 0.512 ns (r18, fail); after the ECO's rerun clk_core 0.806 ns, phases 0.588 to 0.791 ns, crossing pairs 0.287 ns (r18b, fail on clk_core) | r14, r18, r18b |
+| Hold buffers | under 10% of cell area | slice 4.02% (final); top 4.90% (final, r18) and 4.86% (r18b) | r14, r18, r18b |
 | Static IR | 1.2% top, 0.4% slice | slice 0.18% at 32.4 mW (sign-off); top 0.43% on VSS and 0.46% on VDD at 165.3 mW (sign-off) | r14, r18 |
 | DRC, LVS | clean | slice 0 DRC, LVS pass (sign-off); top 4 DRC and 9 LVS shorts, all at the slices' port edges, no router violation (sign-off, open) | r14, r18 |
 
