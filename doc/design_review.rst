@@ -204,6 +204,7 @@ DR-5    the same on the final top (development route r15a)          pass
 DR-5    the same on the flow's final top (run r18)                  pass
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
 DR-6    MBIST of all 20 macros, final netlist of r15a               pass
+DR-6    the same on the final netlist of run r18                    fail
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     top over
 DR-9    slice global route, centre channel overflow                 pass
@@ -228,7 +229,8 @@ crossing pairs are within 0.287 ns and the phases within 0.791 ns, and
 clk_core misses by 0.006 ns at 0.806 ns. DR-5's shift simulation (16
 chains, 5,588 edges a phase) passes on the final netlist of run r18 with
 the final slice; DR-6's MBIST simulation (20 SRAMs, March C-) passed on
-the final netlist of development route r15a. SR-2 is timed with the spread
+the final netlist of development route r15a, and on that of run r18 fails
+for the Hadamard buffer, whose read data the ECO's table pin buffers cut. SR-2 is timed with the spread
 in the constraints of every mode: in the whole sign-off run of r18 every
 hold check passes in every mode and corner (worst +0.048 ns), and setup
 captured by clk_cfg passes; setup misses on 46 clk_core endpoints, led by

@@ -220,3 +220,34 @@ r18 with the right-edge ports above the PN table only: the tree stage's
 legalization failed on two report FIFO registers (DPL-0036), since the
 corner then held the ports' logic again. The ports keep the spine's whole
 height.
+
+Project checks on r18
+=====================
+
+``make signoff-checks`` on run r18's final databases and netlists, run
+beside the sign-off (the three parts of ``make signoff`` ran separately:
+the slice's sign-off passed again, SIGNOFF PASS with 28 checks):
+
+=================  ====  ====================================================
+Check              Ver.  Figure
+=================  ====  ====================================================
+check-size         fail  30,919 top logic cells over the ceiling of 28,000
+floorplans         pass  slice and top
+check-xprop        pass  158,800 checks over 400 cycles
+check-scan, -top   pass  16 chains of 1,392 to 1,394 flops, 5,588 edges a
+                         phase
+check-mbist        fail  19 of 20 SRAMs pass; the Hadamard buffer fails, whose
+                         read data the ECO's table pin buffers cut (the
+                         structure miss above)
+check-holdbuf      pass  slice 4.02%, top 4.90%
+check-skew-top     fail  clk_core 0.980 ns, shift phase 2 0.980 ns, crossing
+                         pairs 0.512 ns (r18b: 0.806, 0.791 and 0.287 ns)
+check-flat-timing  fail  func and mbist: setup -4.215 ns slow, hold +0.048 ns
+                         fast; shift and capture sessions stopped with Error
+                         2204 (get_property on NULL) after listing the
+                         unconstrained Hadamard BIST registers
+check-ir-shift     pass  top 0.432% on VDD and 0.373% on VSS at 1.25 times
+                         shift power (159.9 mW), against a share of 1.2%
+=================  ====  ====================================================
+
+MBIST and flat timing were not run on r18b.
