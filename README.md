@@ -93,6 +93,9 @@ The following items are open, each with its figure in signoff/pending:
   is written but not yet routed;
 - electrical misses (slew, capacitance, the report FIFO's output clock
   buffer at a fanout of 16) and one antenna net on r18b;
+- the project checks on r18: MBIST fails on the Hadamard buffer and flat
+  timing stops in shift and capture, both behind the ECO's table pin
+  buffers; skew fails (clk_core 0.806 ns on r18b);
 - a whole sign-off run of the ECO's rerun, and `make signoff` in one
   piece: its parts (slice sign-off, top sign-off, project checks) ran
   separately on run r18;
