@@ -9,7 +9,7 @@
 # delay back from the tracker's pn_i and pn_q registers that setup repair
 # had counted on. This stage reads the ECO's database, extracts it, and
 # repairs what is left the same way, with the useful-skew buffers allowed
-# the 100 um of the other delay cells, in up to two passes. It adds no
+# the 100 um of the other delay cells, in up to three passes. It adds no
 # clock padding: the skew was balanced in the rounds before. In a trial
 # of one pass on r22's ECO it left setup at -0.152 ns and hold at -0.084 ns
 # on one scan input.
@@ -25,17 +25,45 @@ source [file dirname [info script]]/clock_balance.tcl
 # new useful-skew buffers are named after the second round's
 set ::skew_buffers 1000
 
+# Hold buffers and load-split buffers may move 150 um here: in run r22 the
+# one hold miss left (-0.084 ns at the fast corner, a tracker ring scan
+# input) had its buffer undone at 104 um, and the PN table's read-data
+# pins kept 67.5 and 65.7 fF against 64 fF when their load-split buffers
+# were undone at 30 um. A trial of this stage on r22's ECO with the two
+# kinds at 150 um closed the hold miss and one of the two pins.
+set ::eco_far_move_limit 150.0
 proc eco_move_limit { name } {
-  if { [regexp {(^|/)(hold[0-9]+|clock_pin_buffer_[0-9]+|clock_skew_buffer_[0-9]+|clkbuf_\S+)$} $name] } {
+  if { [regexp {(^|/)(hold[0-9]+|load_split_buffer_[0-9]+)$} $name] } {
+    return $::eco_far_move_limit
+  }
+  if { [regexp {(^|/)(clock_pin_buffer_[0-9]+|clock_skew_buffer_[0-9]+|clkbuf_\S+)$} $name] } {
     return $::eco_delay_move_limit
   }
   return $::eco_move_limit
+}
+
+# Clock gate enables get 0.1 ns more setup margin in this stage's view (a
+# pin's uncertainty replaces the clock's, so its hold figure of 0.05 ns is
+# set again). In run r22 this stage repaired the report FIFO's entry gates
+# to +0.080 ns and the reroute of its changes took 0.09 ns from them:
+# sign-off read -0.010 ns on entry 3. The SDC and sign-off are unchanged.
+proc eco_gate_margin { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]] } {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set_clock_uncertainty -setup 0.35 $pins
+  set_clock_uncertainty -hold 0.05 $pins
+  puts "clock gate enables with 0.1 ns more setup margin: [llength $pins]"
 }
 
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+eco_gate_margin
 source $platform/setRC.tcl
 set_routing_estimates
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -47,10 +75,13 @@ unset_case_analysis [get_pins $shift_select_pin]
 unset_case_analysis [get_pins $bist_enable_pin]
 set_false_path -through [get_pins $shift_select_pin]
 
-# Up to two passes, each on the extraction of the one before; the second
-# runs only while setup or hold fails in the repair's view.
+# Up to three passes, each on the extraction of the one before; a later
+# one runs only while setup or hold fails in the repair's view. In run r22
+# two passes left the second's reroute unmeasured, and sign-off read
+# -0.010 ns where that pass had repaired to +0.080 ns.
+set passes 3
 set odb $build_dir/eco.odb
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+for { set pass 1 } { $pass <= $passes } { incr pass } {
   set spef $build_dir/reports/eco_last_$pass.spef
   extract_spef $odb $spef
   if { $pass > 1 } {
@@ -77,7 +108,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
   mend_electrical
   eco_split_fanout
   reroute_changes $before
-  if { $pass < 2 } {
+  if { $pass < $passes } {
     set odb $build_dir/eco_last_pass.odb
     write_db $odb
   }

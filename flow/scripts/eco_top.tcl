@@ -349,6 +349,10 @@ proc eco_balance_core { window } {
 
 set ::skew_buffers 0
 set ::skew_stages [dict create]
+# The useful skew step's window above clk_core's earliest sink: the limit of
+# 0.8 ns less 0.05 ns for the difference between the ECO's view and
+# sign-off's.
+set ::eco_skew_window 0.75
 proc eco_useful_skew { } {
   set plans [dict create]
 
@@ -359,14 +363,27 @@ proc eco_useful_skew { } {
   eco_func_case 1
   clock_tree_map clk_core [view_insertion $::env(SLICE_VIEWS)/srch_slice_slow.lib]
   eco_func_case 0
+  #
+  # Nor later than the domain's earliest sink and the skew window: in run
+  # r22 a flip-flop delayed in one round raised its group's latest sink for
+  # the next, and eleven tracker flip-flops ended 0.02 to 0.19 ns after the
+  # tree's latest sink (5.909 ns), which set clk_core's skew at 0.908 ns
+  # (5.189 to 6.096 ns) against the 0.8 ns limit.
   set group_latest [dict create]
+  set domain_low 1e9
   dict for { sink arrival } $::tree_arrival {
     set root [eco_tree_root $sink]
     set late [lindex $arrival 1]
+    set domain_low [expr { min($domain_low, $late) }]
     if { ![dict exists $group_latest $root] || [dict get $group_latest $root] < $late } {
       dict set group_latest $root $late
     }
   }
+  set ceiling [expr { $domain_low + $::eco_skew_window }]
+  dict for { root late } $group_latest {
+    dict set group_latest $root [expr { min($late, $ceiling) }]
+  }
+  puts [format "useful skew: clk_core's earliest sink %.3f ns, no sink later than %.3f ns" $domain_low $ceiling]
 
   # the paths are read first: a pin's slack updates the timing, which frees
   # the path objects
@@ -416,7 +433,7 @@ proc eco_useful_skew { } {
     set before [expr { [dict exists $::skew_stages $name] ? [dict get $::skew_stages $name] : 0 }]
     set stages [expr { min($stages, 5 - $before) }]
     if { $stages < 1 } {
-      puts "useful skew: [$inst getName] misses [format %.3f $slack] ns, its outputs have [format %.3f $out_slack] ns, [format %.3f $room] ns below its group's latest sink"
+      puts "useful skew: [$inst getName] misses [format %.3f $slack] ns, its outputs have [format %.3f $out_slack] ns, [format %.3f $room] ns below its bound"
       continue
     }
     lassign [eco_pin_xy $clock_iterm] x y
