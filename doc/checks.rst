@@ -255,10 +255,9 @@ Section 7.1).
 ==========
 
 The following table gives the result of each check on the final netlists and
-databases of run r20, which pairs the top of that run with the slice of run
-r14, as the run's record gives them. The size rows come from
-``make check-size`` on the synthesized netlists in the build folder, after
-the top's estimate and ceiling were corrected.
+databases of run r23, the release build (release 1.0, commit b37c2d6), as
+``make signoff`` printed them and the run's record gives them. The size rows
+come from ``make check-size`` on the same build's synthesized netlists.
 
 ===========  ==========================  ==========================================  ======
 Check        Input                       Result                                      Status
@@ -267,31 +266,31 @@ scan         final slice and top         4 slice chains and 16 top chains of 1,3
              netlists                    to 1,394 flops, all-zero and all-one
                                          patterns, 5,588 clock edges a phase
 xprop        top RTL                     no unknown (158,800 checks over 400         PASS
-                                         cycles in run r16)
+                                         cycles)
 size         slice synthesized netlist   23,686 logic, 1,126 buffers, 32 ties,       PASS
                                          1.39 times the 17,000 estimate, ceiling
                                          34,000
 size         top synthesized netlist     30,919 logic, 1,574 buffers, 31 ties,       PASS
                                          1.00 times the 31,000 estimate, ceiling
                                          62,000
-holdbuf      final slice and top         slice 4.02%, top 4.72% (3,009 cells)        PASS
-skew         final top, slice registers  clk_core 1.249 ns, shift phase 0 0.948 ns   FAIL
-             included                    and phase 2 1.247 ns against 0.8 ns,
-                                         0.338 ns between clk_core and clk_cfg
-                                         against 0.3 ns
-flat timing  top and four slices,        setup -0.143 ns at the slow corner in       FAIL
-             extracted                   func, capture and mbist, shift +1.105 ns,
-                                         hold worst +0.031 ns
-ir shift     final slice and top         top 0.508% (VDD) and 0.372% (VSS) at        PASS
-                                         159.94 mW against 1.5%, slice 0.089% and
+holdbuf      final slice and top         slice 4.02%, top 6.29% (3,842 cells)        PASS
+skew         final top, slice registers  clk_core 0.892 ns and shift phase 0         FAIL
+             included                    0.866 ns against 0.8 ns; phases 1 to 3,
+                                         clk_cfg and the crossing pairs (-0.269
+                                         ns against 0.3 ns) pass
+flat timing  top and four slices,        setup -0.165 ns at the slow corner in       FAIL
+             extracted                   func, capture and mbist; shift passes;
+                                         hold worst +0.021 ns
+ir shift     final slice and top         top 0.527% (VDD) and 0.385% (VSS) at        PASS
+                                         152.77 mW against 1.5%, slice 0.089% and
                                          0.102% against 0.5%
 mbist        final top netlist with the  20 SRAMs done, no fail bit                  PASS
              final slice netlist
 ===========  ==========================  ==========================================  ======
 
-The record of run r20 gives no figure for the slice's own skew check. On a
-trial tree built outside the flow on the placed slice (clusters of 8, hold
-repair with 50 ps margin) it gave 0.478 ns for clk_core and for clk_shift,
-with 707 hold buffers (11,545 um2, 2.54%). The top's skew and setup misses
-are open (design review, DR-10 and SR-2). Earlier results on development
-inputs are kept in the run records.
+The slice's own skew check reads 0.525 ns for clk_core and clk_shift on the
+release build. On a trial tree built outside the flow on the placed slice
+(clusters of 8, hold repair with 50 ps margin) it gave 0.478 ns for clk_core
+and for clk_shift, with 707 hold buffers (11,545 um2, 2.54%). The top's skew
+and setup misses are open (design review, DR-10 and SR-2). Earlier results
+on development inputs are kept in the run records.

@@ -211,11 +211,13 @@ DR-5    the same on the final top (development route r15a)          pass
 DR-5    the same on the flow's final top (run r18)                  pass
 DR-5    the same on the flow's final top (run r20)                  pass
 DR-5    the same on the flow's final top (run r22)                  pass
+DR-5    the same on the release build's final top (run r23)         pass
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
 DR-6    MBIST of all 20 macros, final netlist of r15a               pass
 DR-6    the same on the final netlist of run r18                    fail
 DR-6    the same on the final netlist of run r20                    pass
 DR-6    the same on the final netlist of run r22                    pass
+DR-6    the same on the final netlist of run r23                    pass
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     pass
 DR-9    slice global route, centre channel overflow                 pass
@@ -242,7 +244,7 @@ the final slice (run r14). That top run found three chains one bit short,
 from phase 0 flops stitched into later phases, which the stitcher no longer
 allows. DR-5's shift simulation (16 chains, 5,588 edges a phase) and DR-6's
 MBIST simulation (20 SRAMs, March C-) pass on the final netlists of runs
-r20 and r22 with the final slice. On run r18 the MBIST simulation failed the Hadamard
+r20, r22 and r23 (the release build) with the final slice. On run r18 the MBIST simulation failed the Hadamard
 buffer behind the ECO's table pin buffers, which have since been removed.
 
 DR-10 fails on the flow's final top of run r20 (extracted, slow corner). The
@@ -267,14 +269,22 @@ to 3 (0.599 to 0.692 ns), clk_cfg (0.198 ns) and the 494 crossing pairs
 delta[17] register, whose clock the ECO's useful skew delayed up to its own
 group's latest arrival; bounding the step by the domain's window instead is
 the next fix. Hold buffers take 6.28% of the cell area.
+Run r23, the release build, bounds the step by clk_core's earliest sink
+plus 0.75 ns. On its final top the check reads clk_core 0.892 ns (5.188 to
+6.081 ns) and shift phase 0 0.866 ns; phases 1 to 3, clk_cfg and the
+crossing pairs pass as in r22. The latest sink is the tracker's pn_q[9]
+register: the step counts 0.1 ns for each buffer of a chain and sign-off
+reads 0.118 to 0.138 ns, so a chain planned inside the bound ends beyond
+it (run record r23). Hold buffers take 6.29% of the cell area.
 
 SR-2 is timed with the spread in the constraints of every mode. In the whole
-sign-off run of r22 setup captured by clk_cfg passes in every mode, and the
-one setup miss (-0.010 ns, the report FIFO's entry 3 clock gate enable) and
-the one hold miss (-0.084 ns at the fast corner, a scan input of the
-tracker ring) are both launched and captured by clk_core, so none of the
-misses comes from the clk_cfg spread. SR-2 stays open on those two misses
-(run r20's sign-off missed setup by 0.143 ns on 11 clk_core endpoints).
+sign-off run of r23 (the release build) setup captured by clk_cfg passes in
+every mode, hold passes everywhere, and the two setup misses (-0.165 and
+-0.033 ns at the slow corner, the tracker's delta[17] and delta[16]
+registers) are launched and captured by clk_core, so none of the misses
+comes from the clk_cfg spread. SR-2 stays open on those two misses (run
+r22's sign-off missed setup by 0.010 ns and hold by 0.084 ns on one clk_core
+endpoint each).
 
 SR-5 is covered by the bench run test=boundary of ``signoff run
 signoff/srch_top.toml --only bench``. With the search running and COMMIT

@@ -1,6 +1,6 @@
-=====================================
+========================================
 r01: lane count from the first synthesis
-=====================================
+========================================
 
 The slice was synthesized with the flow's settings (hierarchical, ABC_AREA,
 buffers removed) at three lane counts, to set LANES to the value whose slice

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 r05: top power grid on the first floorplan
-=====================================
+==========================================
 
 The first floorplan of the top placed the four slices 2x2 on a die of 3,333.6
 by 2,778.3 um, with a 33.12 um gap between the west and east slices and a

@@ -1,6 +1,6 @@
-=====================================
+========================================
 r06: south half held at the channel exit
-=====================================
+========================================
 
 At 12 lanes the slice's global route overflowed in 890 cells, 13 of them in
 the centre channel. The congestion map and the cell positions showed four of

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 r09: first clock tree of the top (stopped)
-=====================================
+==========================================
 
 The top's clock-tree stage was run once from the placed top and stopped after
 385 s, during setup repair, because clk_core's spread made repair chase the

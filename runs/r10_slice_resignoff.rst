@@ -1,26 +1,26 @@
-=====================================
+==========================================
 r10: slice sign-off after the repaired ECO
-=====================================
+==========================================
 
 The ECO stage was changed after r08 to repair in every mode, with scan_mode
 and scan_en free, at sign-off's scaled capacitance, and to mend table-pin
 slew, driver capacitance and registers hung on trunk nets. The whole sign-off
 ran again on its output (same placement and netlist as r08).
 
-=======================================  ===========  ===========  ========
-Figure                                   r08          r10          Limit
-=======================================  ===========  ===========  ========
-Worst setup slack, every mode and corner -2.506 ns    +0.248 ns    0
-Worst hold slack                         +0.031 ns    +0.043 ns    0
-Table-pin slew misses                    5            0            0
-Driver pins over 300 fF                  6            1            0
-Clock-pin slew at typical, worst         385.75 ps    passes       150 ps
-Gate-level runs passing                  0 of 12      12 of 12     all
-Clock skew                               0.646 ns     0.646 ns     0.8 ns
-Static IR drop                           0.20%        0.197%       0.4%
-Power (workload)                         33.2 mW      33.2 mW      --
-DRC, LVS                                 0, pass      0, pass      clean
-=======================================  ===========  ===========  ========
+=========================================  ===========  ===========  ========
+Figure                                     r08          r10          Limit
+=========================================  ===========  ===========  ========
+Worst setup slack, every mode and corner   -2.506 ns    +0.248 ns    0
+Worst hold slack                           +0.031 ns    +0.043 ns    0
+Table-pin slew misses                      5            0            0
+Driver pins over 300 fF                    6            1            0
+Clock-pin slew at typical, worst           385.75 ps    passes       150 ps
+Gate-level runs passing                    0 of 12      12 of 12     all
+Clock skew                                 0.646 ns     0.646 ns     0.8 ns
+Static IR drop                             0.20%        0.197%       0.4%
+Power (workload)                           33.2 mW      33.2 mW      --
+DRC, LVS                                   0, pass      0, pass      clean
+=========================================  ===========  ===========  ========
 
 ::
 

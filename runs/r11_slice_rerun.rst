@@ -1,6 +1,6 @@
-=====================================
+============================================
 r11: slice back end from the final placement
-=====================================
+============================================
 
 The slice signed off in r10 came from a placement before the last channel
 widening. The whole back end was run again from the current placement
@@ -24,21 +24,21 @@ margin. The routed views for the top were written from its final database,
 one corner a session. The following table gives the whole sign-off run of
 each.
 
-=======================================  ===========  ===========  ========
-Figure                                   first ECO    second ECO   Limit
-=======================================  ===========  ===========  ========
-Setup, func and mbist, slow              +0.032 ns    +0.032 ns    0
-Recovery, capture, slow (reset bypass)   -0.384 ns    -0.169 ns    0
-Registers over the reset bound           780          208          0
-Hold, fast, every mode                   -0.033 ns    -0.049 ns    0
-Driver pins over 300 fF                  0            1 (320 fF)   0
-Clock skew                               --           0.499 ns     0.8 ns
-Clock insertion, slow                    --           1.63 ns      --
-Power (workload)                         32.4 mW      32.4 mW      --
-Static IR                                --           0.18%        0.4%
-DRC, LVS, gate-level runs                --           0, pass, 14  clean
-Mutants, all and control                 --           26/30, 16/20 26, 14
-=======================================  ===========  ===========  ========
+=======================================  ===========  =============  ========
+Figure                                   first ECO    second ECO     Limit
+=======================================  ===========  =============  ========
+Setup, func and mbist, slow              +0.032 ns    +0.032 ns      0
+Recovery, capture, slow (reset bypass)   -0.384 ns    -0.169 ns      0
+Registers over the reset bound           780          208            0
+Hold, fast, every mode                   -0.033 ns    -0.049 ns      0
+Driver pins over 300 fF                  0            1 (320 fF)     0
+Clock skew                               --           0.499 ns       0.8 ns
+Clock insertion, slow                    --           1.63 ns        --
+Power (workload)                         32.4 mW      32.4 mW        --
+Static IR                                --           0.18%          0.4%
+DRC, LVS, gate-level runs                --           0, pass, 14    clean
+Mutants, all and control                 --           26/30, 16/20   26, 14
+=======================================  ===========  =============  ========
 
 What stays open is the one hold path (a scan path into the MBIST read
 register), the 208 reset-bypass registers in capture mode and one register

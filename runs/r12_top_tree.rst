@@ -1,6 +1,6 @@
-=====================================
+===============================================
 r12: top clock tree on the routed slice's views
-=====================================
+===============================================
 
 The top's tree was built again with the builder's latency balancing on, now
 that the slice views come from the routed slice. Each slice clock pin then

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r14: top spine macros moved; top routed
-=====================================
+=======================================
 
 Diagnosis of r13
 ================

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r16 to r18: the spine's east end, port buffers and the grid
-==========================================================
+===========================================================
 
 Runs r16 to r18 take the top from its floorplan again, with the slice of run
 r14 unchanged. Each was judged at the clock tree and the global route before

@@ -152,14 +152,14 @@ undid each change whose cell legalization moved more than 30 um: a resized
 cell took back its size and place, a new buffer was taken out and its loads
 joined to its input net. It ran to its end in 1,393 s:
 
-=========================================  ===========  ===========
-ECO try 4                                  first round  second round
-=========================================  ===========  ===========
-cells added or resized                     400          368
-moved over 30 um (largest)                 179 (326 um) 241 (329 um)
-undone: restored, buffers taken out        44, 135      28, 213
-nets rerouted                              682          509
-=========================================  ===========  ===========
+=========================================  =============  ===========
+ECO try 4                                  first round    second round
+=========================================  =============  ===========
+cells added or resized                     400            368
+moved over 30 um (largest)                 179 (326 um)   241 (329 um)
+undone: restored, buffers taken out        44, 135        28, 213
+nets rerouted                              682            509
+=========================================  =============  ===========
 
 After its first round, rerouted and extracted, setup read -1.681 ns and
 hold -0.114 ns (slow) and -0.131 ns (fast). The second round's own pads

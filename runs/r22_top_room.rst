@@ -106,7 +106,8 @@ The second try (1,334 s) ran both rounds with those limits:
 ECO, second try                            first round  second round
 =========================================  ===========  ============
 clock pads                                 15, and one  15
-                                           crossing pad
+                                           crossing
+                                           pad
 useful-skew buffers                        --           38
 setup in the round's own view, ns          +0.050       +0.031
 hold buffers                               46           56
@@ -182,27 +183,27 @@ srch_top, checks (check-skew-top) and check-flat-timing.
 
 The project's checks on the final netlists and databases:
 
-================  =========================================================
-check             result
-================  =========================================================
-check-scan-top    pass, 16 chains of 1,392 to 1,394 flops, 5,588 edges a
-                  phase
-check-mbist       pass, 20 SRAMs, March C- in 5,120 cycles
-check-holdbuf     slice 4.02%, top 6.28% of the cell area (limit 10%)
-check-ir-shift    pass at 1.25 times shift power: top 0.527% on VDD and
-                  0.385% on VSS at 152.76 mW (limit 1.5% for the level, its
-                  share 1.2%); slice 0.089% and 0.102% at 27.30 mW
-check-skew-top    fail: clk_core 0.908 ns (5.189 to 6.096 ns), shift phase 0
-                  0.881 ns; phases 1 to 3 0.599 to 0.692 ns, clk_cfg 0.198
-                  ns and the 494 crossing pairs -0.269 ns pass
-check-flat-timing fail in all eight sessions, on the same two endpoints as
-                  the top's sign-off: setup -0.010 ns (func, capture, mbist,
-                  slow), hold -0.084 ns (fast) and -0.012 ns (slow) in
-                  every mode; 4 endpoints unconstrained, as in the block
-                  view; 364 s
-size, floorplans  pass
-xprop, scan       pass
-================  =========================================================
+==================  =========================================================
+check               result
+==================  =========================================================
+check-scan-top      pass, 16 chains of 1,392 to 1,394 flops, 5,588 edges a
+                    phase
+check-mbist         pass, 20 SRAMs, March C- in 5,120 cycles
+check-holdbuf       slice 4.02%, top 6.28% of the cell area (limit 10%)
+check-ir-shift      pass at 1.25 times shift power: top 0.527% on VDD and
+                    0.385% on VSS at 152.76 mW (limit 1.5% for the level, its
+                    share 1.2%); slice 0.089% and 0.102% at 27.30 mW
+check-skew-top      fail: clk_core 0.908 ns (5.189 to 6.096 ns), shift phase 0
+                    0.881 ns; phases 1 to 3 0.599 to 0.692 ns, clk_cfg 0.198
+                    ns and the 494 crossing pairs -0.269 ns pass
+check-flat-timing   fail in all eight sessions, on the same two endpoints as
+                    the top's sign-off: setup -0.010 ns (func, capture, mbist,
+                    slow), hold -0.084 ns (fast) and -0.012 ns (slow) in
+                    every mode; 4 endpoints unconstrained, as in the block
+                    view; 364 s
+size, floorplans    pass
+xprop, scan         pass
+==================  =========================================================
 
 Before and after
 ================

@@ -50,4 +50,8 @@ r22   srch_top    ECO, finish    -0.289  -2.63    -0.085  --        --    --    
 r22   srch_top    last ECO       -0.010  -0.01    -0.084  --        --    --         r22_top_room.rst
 r22   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,630    r22_top_room.rst
 r22   srch_top    sign-off       -0.010  -0.010   -0.084  --        0     999,210    r22_top_room.rst
+r23   srch_top    last ECO       -0.165  -0.198   +0.021  --        --    --         r23_release.rst
+r23   srch_top    last ECO, try  -0.287  -0.70    +0.021  --        --    --         r23_release.rst
+r23   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r23_release.rst
+r23   srch_top    sign-off       -0.165  -0.198   +0.021  --        0     999,457    r23_release.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
