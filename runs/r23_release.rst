@@ -249,7 +249,8 @@ shift phase 0 skew (check)          0.866 ns        0.762 ns
 crossing pairs                      -0.269 ns       -0.269 ns
 ==================================  ==============  ==============
 
-The skew check passes in that trial, and setup is no worse. It is not in
+The skew check passes in that trial, and setup is no worse. The table of
+runs gives it as "0.13 ns trial", with the finish report's figures. It is not in
 the flow: it came after the release build, and a change to the ECO's
 procedures needs the top's ECO, finish and sign-off again (about 2 h 10
 min), which did not fit before this record had to land.

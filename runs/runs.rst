@@ -54,4 +54,5 @@ r23   srch_top    last ECO       -0.165  -0.198   +0.021  --        --    --    
 r23   srch_top    last ECO, try  -0.287  -0.70    +0.021  --        --    --         r23_release.rst
 r23   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r23_release.rst
 r23   srch_top    sign-off       -0.165  -0.198   +0.021  --        0     999,457    r23_release.rst
+r23   srch_top    0.13 ns trial  -0.154  -0.177   +0.021  --        --    --         r23_release.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
