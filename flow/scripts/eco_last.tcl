@@ -75,6 +75,21 @@ unset_case_analysis [get_pins $shift_select_pin]
 unset_case_analysis [get_pins $bist_enable_pin]
 set_false_path -through [get_pins $shift_select_pin]
 
+# Setup repair swaps no pins here. This view reads every net from the
+# extraction, and a swap leaves the two nets' parasitics on the old pins:
+# on the final top of run r23's 0.13 ns trial, which the finish read at
+# -0.154 ns on delta[17], eight swaps read it at +0.062 ns in this view
+# and left 16 drivers partly annotated. On run r23's ECO result, this
+# stage read -0.285 ns at its second pass's extraction with swaps and
+# -0.171 ns without, and the finish -0.160 and -0.085 ns.
+#
+# Its setup margin is 0.2 ns: a new net is timed here without wire (the
+# repair warns EST-0027, no estimated parasitics) until the next pass's
+# extraction, so the repair stops short of what the reroute gives. On run
+# r23's ECO result without swaps, the finish read -0.085 ns at a margin of
+# 0.05 ns and -0.034 ns at 0.2 ns.
+set ::eco_last_setup_margin 0.2
+#
 # Up to three passes, each on the extraction of the one before; a later
 # one runs only while setup or hold fails in the repair's view. In run r22
 # two passes left the second's reroute unmeasured, and sign-off read
@@ -103,7 +118,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   repair_design -slew_margin 10 -cap_margin 20
   eco_repeat_long_nets
   eco_useful_skew
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::eco_last_setup_margin -repair_tns 100 -skip_pin_swap -verbose
   repair_hold 0.02
   mend_electrical
   eco_split_fanout

@@ -353,6 +353,13 @@ set ::skew_stages [dict create]
 # 0.8 ns less 0.05 ns for the difference between the ECO's view and
 # sign-off's.
 set ::eco_skew_window 0.75
+# The delay that a stage is counted at when the stages are planned. Sign-off
+# read 0.117 to 0.138 ns for each sg13g2_buf_4 of delta[17]'s chain in run
+# r23, where the step counted 0.1 ns: four stages planned inside the bound
+# ended 0.1 to 0.15 ns beyond it, and the skew check read 0.892 ns for
+# clk_core. A trial of the last stage at 0.13 ns on r23's ECO result read
+# 0.791 ns, with setup no worse.
+set ::skew_stage_delay 0.13
 proc eco_useful_skew { } {
   set plans [dict create]
 
@@ -427,7 +434,7 @@ proc eco_useful_skew { } {
     }
     set room [expr { [dict get $group_latest [eco_tree_root $sink]] - [lindex [dict get $::tree_arrival $sink] 1] }]
     set delay [expr { min(-$slack + 0.05, $out_slack - 0.15, 0.5) }]
-    set stages [expr { min(int(ceil($delay / 0.1)), int(floor($room / 0.1))) }]
+    set stages [expr { min(int(ceil($delay / $::skew_stage_delay)), int(floor($room / $::skew_stage_delay))) }]
     # the second round adds to the first round's chain, up to 0.5 ns in all
     set name [$inst getName]
     set before [expr { [dict exists $::skew_stages $name] ? [dict get $::skew_stages $name] : 0 }]
@@ -566,10 +573,32 @@ proc eco_move_limit { name } {
   }
   return $::eco_move_limit
 }
+# A new buffer that an SRAM's output pin drives serves by taking the pin's
+# load, wherever it lands beside the macro. In run r23 repair_design put a
+# buffer on the PN table's A_DOUT[29] (66.05 fF against 64 fF) in the last
+# stage's passes; legalization moved it more than 30 um, that limit took it
+# out again, and the pin stayed over its limit at sign-off.
+set ::eco_macro_pin_move_limit 150.0
+proc eco_on_macro_output { inst } {
+  set input [$inst findITerm A]
+  if { $input == "NULL" || [$input getNet] == "NULL" } {
+    return 0
+  }
+  set driver [eco_net_driver [$input getNet]]
+  return [expr { $driver != "NULL" && [[[$driver getInst] getMaster] isBlock] }]
+}
+proc eco_limit_of { inst } {
+  set limit [eco_move_limit [$inst getName]]
+  if { ![dict exists $::eco_before_names [$inst getName]] && [eco_on_macro_output $inst] } {
+    set limit [expr { max($limit, $::eco_macro_pin_move_limit) }]
+  }
+  return $limit
+}
 proc eco_undo_far_moves { changed before wanted } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set movable  $changed
+  set ::eco_before_names $before
   set restored {}
   set removed  0
   set left     {}
@@ -586,7 +615,7 @@ proc eco_undo_far_moves { changed before wanted } {
       lassign [$inst getLocation] x y
       set move [expr { abs($x - $x0) + abs($y - $y0) }]
       set largest [expr { max($largest, $move) }]
-      if { $move > [eco_move_limit [$inst getName]] * $dbu } {
+      if { $move > [eco_limit_of $inst] * $dbu } {
         lappend far $inst
       } else {
         lappend keep $inst
