@@ -59,6 +59,71 @@ proc eco_gate_margin { } {
   puts "clock gate enables with 0.1 ns more setup margin: [llength $pins]"
 }
 
+# A size-1 cell on a path within the margin whose one load is a buffer
+# far from it gets that buffer moved beside it, so that the buffer drives
+# the wire. The tracker's finger-select gates (sg13g2_a22oi_1, which has no
+# larger size) each drive one 8x buffer in the datapath 220 to 245 um away:
+# after run r24's last stage _1616_ drove 60 fF with a 0.81 ns edge and
+# the finish read -0.079 ns on delta[17]; a fourth pass on that result
+# changed nothing. A fourth pass that moved the buffers of _1616_ and
+# _1610_ (218 and 244 um) beside them read +0.038 ns in the finish.
+proc eco_pull_single_loads { } {
+  set done  [dict create]
+  set moved 0
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 40 \
+               -unique_paths_to_endpoint -slack_max $::eco_last_setup_margin]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set name [get_full_name $pin]
+      if { [dict exists $done $name] } {
+        continue
+      }
+      dict set done $name 1
+      set inst   [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master isSequential] || ![regexp {_1$} [$master getName]] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set net  [[$inst findITerm [lindex [split $name /] end]] getNet]
+      if { $slew < 0.5 || $net == "NULL" } {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          lappend loads $load
+        }
+      }
+      if { [llength $loads] != 1 } {
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if { ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
+        continue
+      }
+      lassign [$inst getLocation] dx dy
+      lassign [$buffer getLocation] bx by
+      set distance [expr { (abs($dx - $bx) + abs($dy - $by)) / 1000.0 }]
+      if { $distance < 20 } {
+        continue
+      }
+      $buffer setLocation $dx $dy
+      $buffer setPlacementStatus PLACED
+      dict set ::eco_touched [$buffer getName] 1
+      incr moved
+      puts [format "single load: %s moved %.1f um to %s (%s, %.3f ns)" \
+        [$buffer getName] $distance $name [$master getName] $slew]
+    }
+  }
+  puts "single loads moved: $moved"
+  return $moved
+}
+
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -118,6 +183,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   repair_design -slew_margin 10 -cap_margin 20
   eco_repeat_long_nets
   eco_useful_skew
+  eco_pull_single_loads
   repair_timing -setup -setup_margin $::eco_last_setup_margin -repair_tns 100 -skip_pin_swap -verbose
   repair_hold 0.02
   mend_electrical
