@@ -68,59 +68,66 @@ proc eco_gate_margin { } {
 # changed nothing. A fourth pass that moved the buffers of _1616_ and
 # _1610_ (218 and 244 um) beside them read +0.038 ns in the finish.
 proc eco_pull_single_loads { } {
-  set done  [dict create]
-  set moved 0
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 40 \
-               -unique_paths_to_endpoint -slack_max $::eco_last_setup_margin]
-  foreach path $paths {
+  # the paths are read first: a pin's slack or slew updates the timing,
+  # which frees the path objects
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 40 \
+                  -unique_paths_to_endpoint -slack_max $::eco_last_setup_margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" } {
-        continue
+      if { ![$pin is_top_level_port] && [get_property $pin direction] == "output" } {
+        dict set names [get_full_name $pin] 1
       }
-      set name [get_full_name $pin]
-      if { [dict exists $done $name] } {
-        continue
-      }
-      dict set done $name 1
-      set inst   [sta::sta_to_db_inst [$pin instance]]
-      set master [$inst getMaster]
-      if { [$master isBlock] || [$master isSequential] || ![regexp {_1$} [$master getName]] } {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      set net  [[$inst findITerm [lindex [split $name /] end]] getNet]
-      if { $slew < 0.5 || $net == "NULL" } {
-        continue
-      }
-      set loads {}
-      foreach load [$net getITerms] {
-        if { [$load isInputSignal] } {
-          lappend loads $load
-        }
-      }
-      if { [llength $loads] != 1 } {
-        continue
-      }
-      set buffer [[lindex $loads 0] getInst]
-      if { ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
-        continue
-      }
-      lassign [$inst getLocation] dx dy
-      lassign [$buffer getLocation] bx by
-      set distance [expr { (abs($dx - $bx) + abs($dy - $by)) / 1000.0 }]
-      if { $distance < 20 } {
-        continue
-      }
-      $buffer setLocation $dx $dy
-      $buffer setPlacementStatus PLACED
-      dict set ::eco_touched [$buffer getName] 1
-      incr moved
-      puts [format "single load: %s moved %.1f um to %s (%s, %.3f ns)" \
-        [$buffer getName] $distance $name [$master getName] $slew]
     }
   }
-  puts "single loads moved: $moved"
+  set moved 0
+  set unmatched 0
+  foreach name [dict keys $names] {
+    set pin [sta::find_pin $name]
+    if { $pin == "NULL" || $pin == "" } {
+      incr unmatched
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] || ![regexp {_1$} [$master getName]] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew < 0.5 } {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+      }
+    }
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if { ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] dx dy
+    lassign [$buffer getLocation] bx by
+    set distance [expr { (abs($dx - $bx) + abs($dy - $by)) / 1000.0 }]
+    if { $distance < 20 } {
+      continue
+    }
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    dict set ::eco_touched [$buffer getName] 1
+    incr moved
+    puts [format "single load: %s moved %.1f um to %s (%s, %.3f ns)" \
+      [$buffer getName] $distance $name [$master getName] $slew]
+  }
+  puts "single loads moved: $moved ([dict size $names] output pins read, $unmatched not found by name)"
   return $moved
 }
 
