@@ -350,9 +350,11 @@ proc eco_balance_core { window } {
 set ::skew_buffers 0
 set ::skew_stages [dict create]
 # The useful skew step's window above clk_core's earliest sink: the limit of
-# 0.8 ns less 0.05 ns for the difference between the ECO's view and
-# sign-off's.
-set ::eco_skew_window 0.75
+# 0.8 ns less 0.1 ns for the difference between the ECO's view and the
+# skew check's. At 0.75 ns the check read the latest sink 0.045 ns beyond
+# the last stage's bound in run r24 (clk_core 0.800 ns) and 0.053 ns beyond
+# it in run r25 (0.808 ns, u_tracker/u_datapath/pn_q[7]).
+set ::eco_skew_window 0.70
 # The delay that a stage is counted at when the stages are planned. Sign-off
 # read 0.117 to 0.138 ns for each sg13g2_buf_4 of delta[17]'s chain in run
 # r23, where the step counted 0.1 ns: four stages planned inside the bound
@@ -587,9 +589,28 @@ proc eco_on_macro_output { inst } {
   set driver [eco_net_driver [$input getNet]]
   return [expr { $driver != "NULL" && [[[$driver getInst] getMaster] isBlock] }]
 }
+# So does one that drives a macro's input pin: in runs r24 and r25 each pass
+# of the last stage put a buffer at segment buffer 1's A_DIN[10] for its
+# slew, legalization moved it 51 to 104 um, and the pin stayed over its
+# limit at sign-off in r25 (0.6028 ns against 0.5952 ns). A trial of the
+# last stage on r25's ECO result with this limit took no buffer out, and
+# its finish read no pin over its limit.
+proc eco_on_macro_input { inst } {
+  set output [$inst findITerm X]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
 proc eco_limit_of { inst } {
   set limit [eco_move_limit [$inst getName]]
-  if { ![dict exists $::eco_before_names [$inst getName]] && [eco_on_macro_output $inst] } {
+  if { ![dict exists $::eco_before_names [$inst getName]]
+       && ([eco_on_macro_output $inst] || [eco_on_macro_input $inst]) } {
     set limit [expr { max($limit, $::eco_macro_pin_move_limit) }]
   }
   return $limit
