@@ -223,7 +223,8 @@ DR-8    logic cells against the estimates (``make check-size``)     pass
 DR-9    slice global route, centre channel overflow                 pass
 DR-10   top clock tree with the skew and hold-buffer checks         fail
 SR-1    phase test, as DR-4                                         pass
-SR-2    timing with the 0.2 ns clk_cfg arrival spread               open
+SR-2    timing with the 0.2 ns clk_cfg arrival spread, run r23      open
+SR-2    the same, sign-off and flat timing of run r25               pass
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
 SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench boundary: rst_cfg_n across a running dwell boundary   pass
@@ -276,6 +277,15 @@ crossing pairs pass as in r22. The latest sink is the tracker's pn_q[9]
 register: the step counts 0.1 ns for each buffer of a chain and sign-off
 reads 0.118 to 0.138 ns, so a chain planned inside the bound ends beyond
 it (run record r23). Hold buffers take 6.29% of the cell area.
+Runs r24 and r25 count 0.13 ns a stage. On r24's final top the check reads
+clk_core 0.800 ns (5.203 to 6.003 ns) and shift phase 0 0.795 ns, and
+passes with no margin; on r25's, whose last ECO stage moved four datapath
+buffers, clk_core 0.808 ns (5.203 to 6.011 ns, latest
+u_tracker/u_datapath/pn_q[7]) and shift phase 0 0.804 ns, and fails. The
+latest sink ends 0.045 to 0.053 ns beyond the bound that the ECO's own
+view sets (earliest sink plus 0.75 ns); commit 9be49a4 sets the bound at
+0.70 ns, which no sign-off has run yet (run record r25). Hold buffers take
+6.29% of the cell area in r25.
 
 SR-2 is timed with the spread in the constraints of every mode. In the whole
 sign-off run of r23 (the release build) setup captured by clk_cfg passes in
@@ -285,6 +295,10 @@ registers) are launched and captured by clk_core, so none of the misses
 comes from the clk_cfg spread. SR-2 stays open on those two misses (run
 r22's sign-off missed setup by 0.010 ns and hold by 0.084 ns on one clk_core
 endpoint each).
+In run r25's sign-off setup and hold pass in every mode at every corner
+(setup +0.207 ns at the slow corner, hold +0.020 ns at the fast one), and
+flat timing of the top with its four slices passes all eight sessions with
+the same figures, so SR-2 passes there.
 
 SR-5 is covered by the bench run test=boundary of ``signoff run
 signoff/srch_top.toml --only bench``. With the search running and COMMIT

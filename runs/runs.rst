@@ -55,4 +55,11 @@ r23   srch_top    last ECO, try  -0.287  -0.70    +0.021  --        --    --    
 r23   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r23_release.rst
 r23   srch_top    sign-off       -0.165  -0.198   +0.021  --        0     999,457    r23_release.rst
 r23   srch_top    0.13 ns trial  -0.154  -0.177   +0.021  --        --    --         r23_release.rst
+r24   srch_top    last ECO, try  -0.034  -0.034   +0.021  --        --    --         r24_eco_view.rst
+r24   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r24_eco_view.rst
+r24   srch_top    sign-off       -0.079  -0.079   +0.021  --        0     999,558    r24_eco_view.rst
+r25   srch_top    last ECO, try  +0.038  0        +0.021  --        --    --         r25_single_loads.rst
+r25   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r25_single_loads.rst
+r25   srch_top    sign-off       +0.207  0        +0.020  --        0     999,589    r25_single_loads.rst
+r25   srch_top    last ECO, try  +0.210  0        +0.021  --        --    --         r25_single_loads.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
