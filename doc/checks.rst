@@ -255,8 +255,8 @@ Section 7.1).
 ==========
 
 The following table gives the result of each check on the final netlists and
-databases of run r25 (commit 2792756 with the pending rows of 75b0f55), as
-``make signoff`` printed them and the run's record gives them. The size rows
+databases of run r26 (commit 9be49a4), as ``make signoff`` printed them and
+the run's record gives them. The size rows
 come from ``make check-size`` on the synthesized netlists of run r23, the
 release build, which the later runs keep. Release 1.0's results are in run
 record r23.
@@ -275,18 +275,18 @@ size         slice synthesized netlist   23,686 logic, 1,126 buffers, 32 ties,  
 size         top synthesized netlist     30,919 logic, 1,574 buffers, 31 ties,       PASS
                                          1.00 times the 31,000 estimate, ceiling
                                          62,000
-holdbuf      final slice and top         slice 4.02%, top 6.29% (3,843 cells)        PASS
-skew         final top, slice registers  clk_core 0.808 ns and shift phase 0         FAIL
-             included                    0.804 ns against 0.8 ns; phases 1 to 3,
-                                         clk_cfg and the crossing pairs (-0.271
-                                         ns against 0.3 ns) pass
-flat timing  top and four slices,        8 sessions pass; setup +0.207 ns            PASS
+holdbuf      final slice and top         slice 4.02%, top 6.29% (3,841 cells)        PASS
+skew         final top, slice registers  clk_core 0.749 ns, shift phases 0.579 to    PASS
+             included                    0.748 ns, clk_cfg 0.196 ns against 0.8
+                                         ns; crossing pairs -0.260 ns against 0.3
+                                         ns
+flat timing  top and four slices,        8 sessions pass; setup +0.135 ns            PASS
              extracted                   (func, capture, mbist, slow corner),
-                                         hold +0.020 ns (fast corner); 4
+                                         hold +0.021 ns (fast corner); 4
                                          endpoints unconstrained, as in the
                                          block view
 ir shift     final slice and top         top 0.527% (VDD) and 0.385% (VSS) at        PASS
-                                         152.78 mW against 1.5%, slice 0.089% and
+                                         152.76 mW against 1.5%, slice 0.089% and
                                          0.102% against 0.5%
 mbist        final top netlist with the  20 SRAMs done, no fail bit                  PASS
              final slice netlist
@@ -296,6 +296,6 @@ The slice's own skew check reads 0.525 ns for clk_core and clk_shift on the
 release build. On a trial tree built outside the flow on the placed slice
 (clusters of 8, hold repair with 50 ps margin) it gave 0.478 ns for clk_core
 and for clk_shift, with 707 hold buffers (11,545 um2, 2.54%). The top's skew
-miss is open (design review, DR-10); on run r24's final top the check
-passed at 0.800 ns. Earlier results
+check failed on the final tops of runs r20 to r23 and r25 and passed on
+those of r24 (0.800 ns) and r26 (design review, DR-10). Earlier results
 on development inputs are kept in the run records.

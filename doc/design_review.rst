@@ -221,10 +221,12 @@ DR-6    the same on the final netlist of run r23                    pass
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     pass
 DR-9    slice global route, centre channel overflow                 pass
-DR-10   top clock tree with the skew and hold-buffer checks         fail
+DR-10   top clock tree with the skew and hold-buffer checks, r25    fail
+DR-10   the same on the final top of run r26                        pass
 SR-1    phase test, as DR-4                                         pass
 SR-2    timing with the 0.2 ns clk_cfg arrival spread, run r23      open
 SR-2    the same, sign-off and flat timing of run r25               pass
+SR-2    the same, sign-off and flat timing of run r26               pass
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
 SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench boundary: rst_cfg_n across a running dwell boundary   pass
@@ -284,8 +286,11 @@ buffers, clk_core 0.808 ns (5.203 to 6.011 ns, latest
 u_tracker/u_datapath/pn_q[7]) and shift phase 0 0.804 ns, and fails. The
 latest sink ends 0.045 to 0.053 ns beyond the bound that the ECO's own
 view sets (earliest sink plus 0.75 ns); commit 9be49a4 sets the bound at
-0.70 ns, which no sign-off has run yet (run record r25). Hold buffers take
-6.29% of the cell area in r25.
+0.70 ns (run record r25). Hold buffers take 6.29% of the cell area in r25.
+Run r26 signs off that commit: on its final top the check reads clk_core
+0.749 ns (5.207 to 5.956 ns), shift phases 0.579 to 0.748 ns, clk_cfg
+0.196 ns and the crossing pairs -0.260 ns, and passes; hold buffers take
+6.29% of the cell area (3,841 cells), and DR-10 passes there.
 
 SR-2 is timed with the spread in the constraints of every mode. In the whole
 sign-off run of r23 (the release build) setup captured by clk_cfg passes in
@@ -298,7 +303,8 @@ endpoint each).
 In run r25's sign-off setup and hold pass in every mode at every corner
 (setup +0.207 ns at the slow corner, hold +0.020 ns at the fast one), and
 flat timing of the top with its four slices passes all eight sessions with
-the same figures, so SR-2 passes there.
+the same figures, so SR-2 passes there. Run r26 passes both again (setup
++0.135 ns, hold +0.021 ns).
 
 SR-5 is covered by the bench run test=boundary of ``signoff run
 signoff/srch_top.toml --only bench``. With the search running and COMMIT

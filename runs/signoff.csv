@@ -16,16 +16,16 @@ srch_slice,timed_endpoints,43788
 srch_slice,wire_length_um,1.4896e+06
 srch_top,bench_pass_cycles,544
 srch_top,bench_sweep_cycles,46912
-srch_top,cell_area_um2,999589
+srch_top,cell_area_um2,999522
 srch_top,core_area_um2,9.42947e+06
 srch_top,die_area_um2,9.697e+06
 srch_top,excepted_endpoints,32912
 srch_top,exceptions,24
-srch_top,hold_slack_ns,0.020125
+srch_top,hold_slack_ns,0.020785
 srch_top,max_delays_ns,45.431
 srch_top,period_ns,8.477
-srch_top,power_mw,158.148
-srch_top,setup_slack_ns,0.207183
+srch_top,power_mw,158.116
+srch_top,setup_slack_ns,0.135229
 srch_top,synth_cells,32524
 srch_top,timed_endpoints,104485
-srch_top,wire_length_um,4.15697e+06
+srch_top,wire_length_um,4.15708e+06

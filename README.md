@@ -26,13 +26,12 @@ and `make handoff` (28 views), as run record r23 gives. The RTL is frozen
 at commit 958a328.
 
 Later commits change only the top's ECO stages (flow/scripts/eco_top.tcl
-and flow/scripts/eco_last.tcl), the pending rows and the records. Run r25
-is `make signoff` on commit 75b0f55 in a working build that kept run
-r24's stages up to the top's ECO, whose inputs are the same at both
-commits (run records r24 and r25): every figure below comes from it
-unless another run is named. Commit 9be49a4 then narrows the ECO's
-useful-skew bound and keeps its buffers at macro inputs, for the two
-misses that r25 left; no sign-off has run on it yet. No release build
+and flow/scripts/eco_last.tcl), the pending rows and the records. Run r26
+is `make signoff` on commit 9be49a4, with the pending rows of its record, in
+a working build that kept the stages up to the top's detailed route, whose
+inputs are the same as release 1.0's and whose databases are release
+1.0's (run records r24 to r26): every figure below comes from it unless
+another run is named. No release build
 from an empty build/ has been run on these commits, and the hand-off
 views, integration tables and the layout picture are release 1.0's.
 
@@ -40,50 +39,49 @@ views, integration tables and the layout picture are release 1.0's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r25, 75b0f55 |
-| Clock, slow corner, top | 8.477 ns | sign-off setup +0.207 ns, hold +0.020 ns, all four modes at every corner | r25, 75b0f55 |
-| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r25, 75b0f55 |
-| Sweep of one segment | 49,152 cycles | 46,912 cycles (sign-off figure bench_sweep_cycles) | r25, 75b0f55 |
+| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r26, 9be49a4 |
+| Clock, slow corner, top | 8.477 ns | sign-off setup +0.135 ns, hold +0.021 ns, all four modes at every corner | r26, 9be49a4 |
+| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r26, 9be49a4 |
+| Sweep of one segment | 49,152 cycles | 46,912 cycles (sign-off figure bench_sweep_cycles) | r26, 9be49a4 |
 | Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties (`make check-size` passes) | r23, b37c2d6 |
 | Top cells | estimate 31,000, ceiling 62,000 | 30,919 without buffers (`make check-size` passes) | r23, b37c2d6 |
-| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r25, 75b0f55 |
+| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r26, 9be49a4 |
 | Global route, top | no overflow | 0 | r23, b37c2d6 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r25, 75b0f55 |
-| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 50 s in the top's sign-off (over, open) | r25, 75b0f55 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r25, 75b0f55 |
-| Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r25, 75b0f55 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.808 ns and shift phase 0 0.804 ns (open), crossing pairs -0.271 ns | r25, 75b0f55 |
-| Clock slew | 150 ps at the typical corner | 141.76 ps | r25, 75b0f55 |
-| Electrical pins | Liberty and SDC limits | slice none over; top one slew pin, segment buffer 1's A_DIN[10] at 0.6028 ns against 0.5952 ns (open) | r25, 75b0f55 |
-| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r25, 75b0f55 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.179% (VDD) and 0.155% (VSS) at 32.4 mW; top 0.450% (VDD) and 0.397% (VSS) at 158.1 mW | r25, 75b0f55 |
-| DRC, LVS | clean | slice and top: 0 DRC, LVS clean | r25, 75b0f55 |
+| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r26, 9be49a4 |
+| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 63 s in the top's sign-off on a loaded machine (48.9 s in r23; over, open) | r26, 9be49a4 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r26, 9be49a4 |
+| Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r26, 9be49a4 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.749 ns, shift phases 0.579 to 0.748 ns, crossing pairs -0.260 ns | r26, 9be49a4 |
+| Clock slew | 150 ps at the typical corner | 141.59 ps | r26, 9be49a4 |
+| Electrical pins | Liberty and SDC limits | slice and top none over (closest: segment buffer 1's A_DIN[3] at 0.5779 ns against 0.5952 ns, the Hadamard buffer's A_DOUT[10] at 63.4 fF against 64 fF) | r26, 9be49a4 |
+| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r26, 9be49a4 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.179% (VDD) and 0.155% (VSS) at 32.4 mW; top 0.450% (VDD) and 0.397% (VSS) at 158.1 mW | r26, 9be49a4 |
+| DRC, LVS | clean | slice and top: 0 DRC, LVS clean | r26, 9be49a4 |
 
 ## Status
 
 Closed: the slice ends in SIGNOFF PASS, and the project's checks pass on
-it. On run r25's final top, setup and hold pass in every mode and corner,
-and DRC, LVS, routing, antennas, clock slew, port skew, IR at the workload
-and at 1.25 times shift power, gate-level simulation, scan shift through
-all 16 chains, MBIST of all 20 SRAMs and flat timing of the top with its
-four slices pass. The top's sign-off ends in SIGNOFF OPEN (28 checks pass;
-open: electrical and mutants), and `make signoff` in MAKE SIGNOFF FAIL on
-the skew check: each item that fails stands in signoff/pending.
+it. On run r26's final top, setup and hold pass in every mode and corner,
+no pin is over its slew, capacitance or fanout limit, and DRC, LVS,
+routing, antennas, clock slew, port skew, IR at the workload and at 1.25
+times shift power, gate-level simulation, scan shift through all 16
+chains, MBIST of all 20 SRAMs, the skew check and flat timing of the top
+with its four slices pass. The top's sign-off ends in SIGNOFF OPEN (29
+checks pass; open: mutants). `make signoff` ends in MAKE SIGNOFF PASS,
+since a sign-off whose every failing item stands in signoff/pending exits
+without error; only SIGNOFF PASS counts as signed off, so the top is not.
 
-Open, each with its figure in signoff/pending:
+Open, each with its figure in signoff/pending where sign-off reads it:
 
-- one slew pin at the top, segment buffer 1's write data A_DIN[10], 0.6028
-  ns against the macro's 0.5952 ns (its 1x driver stands 284 um away; the
-  last ECO stage's buffer at the pin is taken out by the move limit);
-- top skew (DR-10): clk_core 0.808 ns and shift phase 0 0.804 ns against
-  0.8 ns, behind the ECO's useful skew on the tracker's pn_q[7] register
-  (run r24's top read 0.800 ns and passed);
-- the top's mutant bar, 25 of 30, with a proof for each survivor;
-- the bench's run time, 50 s against 40 s;
+- the top's mutant bar, 25 of 30, with a proof for each survivor (a
+  'tool:' row);
+- the bench's run time, 63 s against 40 s in r26's sign-off on a loaded
+  machine (48.9 s in release 1.0's);
 - two findings in the RTL, RR-1 and RR-2 (design review, Section 4);
 - a release build from an empty build/ on the current commit.
 
-The causes and the next fix for each are in run records r24 and r25.
+The causes and fixes of the misses closed since release 1.0 are in run
+records r24 to r26.
 
 ## Use
 
