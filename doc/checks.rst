@@ -255,11 +255,10 @@ Section 7.1).
 ==========
 
 The following table gives the result of each check on the final netlists and
-databases of run r26 (commit 9be49a4), as ``make signoff`` printed them and
-the run's record gives them. The size rows
-come from ``make check-size`` on the synthesized netlists of run r23, the
-release build, which the later runs keep. Release 1.0's results are in run
-record r23.
+databases of release 1.1 (run r27, commit de269c3, built from an empty build
+folder), as ``make signoff`` printed them and the run's record gives them.
+Its final databases are byte for byte those of run r26. Release 1.0's
+results are in run record r23.
 
 ===========  ==========================  ==========================================  ======
 Check        Input                       Result                                      Status
@@ -297,5 +296,5 @@ release build. On a trial tree built outside the flow on the placed slice
 (clusters of 8, hold repair with 50 ps margin) it gave 0.478 ns for clk_core
 and for clk_shift, with 707 hold buffers (11,545 um2, 2.54%). The top's skew
 check failed on the final tops of runs r20 to r23 and r25 and passed on
-those of r24 (0.800 ns) and r26 (design review, DR-10). Earlier results
+those of r24 (0.800 ns), r26 and r27 (design review, DR-10). Earlier results
 on development inputs are kept in the run records.

@@ -212,21 +212,25 @@ DR-5    the same on the flow's final top (run r18)                  pass
 DR-5    the same on the flow's final top (run r20)                  pass
 DR-5    the same on the flow's final top (run r22)                  pass
 DR-5    the same on the release build's final top (run r23)         pass
+DR-5    the same on release 1.1's final top (run r27)               pass
 DR-6    bench mbist: mid-pass request, core reset, tap_trst_n       pass
 DR-6    MBIST of all 20 macros, final netlist of r15a               pass
 DR-6    the same on the final netlist of run r18                    fail
 DR-6    the same on the final netlist of run r20                    pass
 DR-6    the same on the final netlist of run r22                    pass
 DR-6    the same on the final netlist of run r23                    pass
+DR-6    the same on the final netlist of run r27                    pass
 DR-7    bench resets and reset_cycles                               pass
 DR-8    logic cells against the estimates (``make check-size``)     pass
 DR-9    slice global route, centre channel overflow                 pass
 DR-10   top clock tree with the skew and hold-buffer checks, r25    fail
 DR-10   the same on the final top of run r26                        pass
+DR-10   the same on release 1.1's final top (run r27)               pass
 SR-1    phase test, as DR-4                                         pass
 SR-2    timing with the 0.2 ns clk_cfg arrival spread, run r23      open
 SR-2    the same, sign-off and flat timing of run r25               pass
 SR-2    the same, sign-off and flat timing of run r26               pass
+SR-2    the same, sign-off and flat timing of run r27               pass
 SR-3    bench protocol: writes across a dwell boundary, COMMIT      pass
 SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench boundary: rst_cfg_n across a running dwell boundary   pass
@@ -290,7 +294,9 @@ view sets (earliest sink plus 0.75 ns); commit 9be49a4 sets the bound at
 Run r26 signs off that commit: on its final top the check reads clk_core
 0.749 ns (5.207 to 5.956 ns), shift phases 0.579 to 0.748 ns, clk_cfg
 0.196 ns and the crossing pairs -0.260 ns, and passes; hold buffers take
-6.29% of the cell area (3,841 cells), and DR-10 passes there.
+6.29% of the cell area (3,841 cells), and DR-10 passes there. Release
+1.1 (run r27), built from an empty build folder, gives the same final top
+byte for byte and the same figures.
 
 SR-2 is timed with the spread in the constraints of every mode. In the whole
 sign-off run of r23 (the release build) setup captured by clk_cfg passes in
@@ -303,8 +309,8 @@ endpoint each).
 In run r25's sign-off setup and hold pass in every mode at every corner
 (setup +0.207 ns at the slow corner, hold +0.020 ns at the fast one), and
 flat timing of the top with its four slices passes all eight sessions with
-the same figures, so SR-2 passes there. Run r26 passes both again (setup
-+0.135 ns, hold +0.021 ns).
+the same figures, so SR-2 passes there. Runs r26 and r27 pass both again
+(setup +0.135 ns, hold +0.021 ns).
 
 SR-5 is covered by the bench run test=boundary of ``signoff run
 signoff/srch_top.toml --only bench``. With the search running and COMMIT

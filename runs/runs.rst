@@ -64,4 +64,6 @@ r25   srch_top    sign-off       +0.207  0        +0.020  --        0     999,58
 r25   srch_top    last ECO, try  +0.210  0        +0.021  --        --    --         r25_single_loads.rst
 r26   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r26_skew_bound.rst
 r26   srch_top    sign-off       +0.135  0        +0.021  --        0     999,522    r26_skew_bound.rst
+r27   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,632    r27_release.rst
+r27   srch_top    sign-off       +0.135  0        +0.021  --        0     999,522    r27_release.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

@@ -10,58 +10,52 @@ It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 
 <img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
 
-The top as streamed in release 1.0 (run r23) and drawn by KLayout: the four
+The top as streamed in release 1.1 (run r27) and drawn by KLayout: the four
 slices, each with its table bar across its middle, the segment buffers and
 the PN table at the spine's west and east ends, and the Hadamard buffer
 along the north slices. Pictures of earlier stages are kept with their run
 records in runs/.
 
-## Release 1.0 and later runs
+## Release 1.1
 
-Release 1.0 is commit b37c2d6, built from a clean clone with an empty
-build/: `make signoff` in one piece (3 h 18 min; MAKE SIGNOFF FAIL on the
-skew and flat timing checks), then `signoff run --release` at both levels
-(slice SIGNOFF PASS, top SIGNOFF FAIL on slack, electrical and mutants)
-and `make handoff` (28 views), as run record r23 gives. The RTL is frozen
-at commit 958a328.
-
-Later commits change only the top's ECO stages (flow/scripts/eco_top.tcl
-and flow/scripts/eco_last.tcl), the pending rows and the records. Run r26
-is `make signoff` on commit 9be49a4, with the pending rows of its record, in
-a working build that kept the stages up to the top's detailed route, whose
-inputs are the same as release 1.0's and whose databases are release
-1.0's (run records r24 to r26): every figure below comes from it unless
-another run is named. No release build
-from an empty build/ has been run on these commits, and the hand-off
-views, integration tables and the layout picture are release 1.0's.
+Release 1.1 is commit de269c3, built from a clean clone with an empty
+build/ as run record r27 gives. `make signoff` ran in one piece in 3 h 44
+min and ended in MAKE SIGNOFF PASS, with the slice at SIGNOFF PASS and the
+top at SIGNOFF OPEN on the mutant bar. `signoff run --release` then gave
+SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the mutant bar
+alone, since a release run does not accept a pending row, and `make
+handoff` wrote the 28 views. The RTL is frozen at commit 958a328. Every
+figure below comes from that run unless another is named. Release 1.0
+(commit b37c2d6, run r23) is superseded. Its setup, capacitance and skew
+misses are closed by the ECO changes of run records r24 to r26.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r26, 9be49a4 |
-| Clock, slow corner, top | 8.477 ns | sign-off setup +0.135 ns, hold +0.021 ns, all four modes at every corner | r26, 9be49a4 |
-| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r26, 9be49a4 |
-| Sweep of one segment | 49,152 cycles | 46,912 cycles (sign-off figure bench_sweep_cycles) | r26, 9be49a4 |
-| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties (`make check-size` passes) | r23, b37c2d6 |
-| Top cells | estimate 31,000, ceiling 62,000 | 30,919 without buffers (`make check-size` passes) | r23, b37c2d6 |
-| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r26, 9be49a4 |
-| Global route, top | no overflow | 0 | r23, b37c2d6 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r26, 9be49a4 |
-| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 63 s in the top's sign-off on a loaded machine (48.9 s in r23; over, open) | r26, 9be49a4 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r26, 9be49a4 |
-| Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r26, 9be49a4 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.749 ns, shift phases 0.579 to 0.748 ns, crossing pairs -0.260 ns | r26, 9be49a4 |
-| Clock slew | 150 ps at the typical corner | 141.59 ps | r26, 9be49a4 |
-| Electrical pins | Liberty and SDC limits | slice and top none over (closest: segment buffer 1's A_DIN[3] at 0.5779 ns against 0.5952 ns, the Hadamard buffer's A_DOUT[10] at 63.4 fF against 64 fF) | r26, 9be49a4 |
-| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r26, 9be49a4 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.179% (VDD) and 0.155% (VSS) at 32.4 mW; top 0.450% (VDD) and 0.397% (VSS) at 158.1 mW | r26, 9be49a4 |
-| DRC, LVS | clean | slice and top: 0 DRC, LVS clean | r26, 9be49a4 |
+| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r27, de269c3 |
+| Clock, slow corner, top | 8.477 ns | sign-off setup +0.135 ns, hold +0.021 ns, all four modes at every corner | r27, de269c3 |
+| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r27, de269c3 |
+| Sweep of one segment | 49,152 cycles | 46,912 cycles (sign-off figure bench_sweep_cycles) | r27, de269c3 |
+| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties (`make check-size` passes) | r27, de269c3 |
+| Top cells | estimate 31,000, ceiling 62,000 | 30,919 without buffers (`make check-size` passes) | r27, de269c3 |
+| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r27, de269c3 |
+| Global route, top | no overflow | 0 | r27, de269c3 |
+| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r27, de269c3 |
+| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 50 s in the top's sign-off and 46 s in the slice's (over, open) | r27, de269c3 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r27, de269c3 |
+| Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r27, de269c3 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.749 ns, shift phases 0.579 to 0.748 ns, crossing pairs -0.260 ns | r27, de269c3 |
+| Clock slew | 150 ps at the typical corner | 141.59 ps | r27, de269c3 |
+| Electrical pins | Liberty and SDC limits | slice and top none over (closest: segment buffer 1's A_DIN[3] at 0.5779 ns against 0.5952 ns, the Hadamard buffer's A_DOUT[10] at 63.4 fF against 64 fF) | r27, de269c3 |
+| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r27, de269c3 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.179% (VDD) and 0.155% (VSS) at 32.4 mW; top 0.450% (VDD) and 0.397% (VSS) at 158.1 mW | r27, de269c3 |
+| DRC, LVS | clean | slice and top: 0 DRC, LVS clean | r27, de269c3 |
 
 ## Status
 
 Closed: the slice ends in SIGNOFF PASS, and the project's checks pass on
-it. On run r26's final top, setup and hold pass in every mode and corner,
+it. On release 1.1's final top, setup and hold pass in every mode and corner,
 no pin is over its slew, capacitance or fanout limit, and DRC, LVS,
 routing, antennas, clock slew, port skew, IR at the workload and at 1.25
 times shift power, gate-level simulation, scan shift through all 16
@@ -75,10 +69,9 @@ Open, each with its figure in signoff/pending where sign-off reads it:
 
 - the top's mutant bar, 25 of 30, with a proof for each survivor (a
   'tool:' row);
-- the bench's run time, 63 s against 40 s in r26's sign-off on a loaded
-  machine (48.9 s in release 1.0's);
-- two findings in the RTL, RR-1 and RR-2 (design review, Section 4);
-- a release build from an empty build/ on the current commit.
+- the bench's run time, 50 s at the top and 46 s at the slice against 40 s
+  (run record r27 gives where the time goes);
+- two findings in the RTL, RR-1 and RR-2 (design review, Section 4).
 
 The causes and fixes of the misses closed since release 1.0 are in run
 records r24 to r26.
