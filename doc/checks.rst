@@ -332,9 +332,10 @@ skew              clk_core 0.711 ns, shift phases 0.576 to 0.703 ns,          PA
                   crossing pairs -0.233 ns
 ir shift          top 0.526% (VDD) and 0.384% (VSS) at 152.26 mW              PASS
 flat timing       8 sessions pass, setup +0.134 ns, hold +0.021 ns            PASS
-mbist             rule kept at all 20 macros through 14 aborts, no fail       FAIL
-                  bit; the bench's count and abort timing did not allow
-                  for the held start (corrected, not yet run again)
+mbist             rule kept at all 20 macros through 14 aborts, each abort    PASS
+                  where planned, a full test to done with no fail bit
+                  (the second run, after the bench's count and abort
+                  timing were corrected for the held start)
 proofs            eight proofs on the patched copy, bad tasks fail            PASS
 eco-tests-frozen  mbist and resets runs fail on release 1.1's RTL, the        PASS
                   other six pass

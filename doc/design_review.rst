@@ -236,14 +236,14 @@ SR-4    bench mbist: first dwell after the exit                     pass
 SR-5    bench boundary: rst_cfg_n across a running dwell boundary   pass
 SR-5    bench reset_cycles: rst_cfg_n in each cycle of a load       pass
 RR-1    bench mbist with the A_BIST_EN monitors, ECO top, run r28      pass
-RR-1    MBIST simulation, 14 aborts, ECO top's final netlist, r28      open
+RR-1    MBIST simulation, 14 aborts, ECO top's final netlist, r28      pass
 RR-1    the same tests on release 1.1's RTL and final netlist, r28     fail
 RR-2    bench resets, overrun on a dwell's last segment, run r28       pass
 RR-2    the same on release 1.1's RTL, run r28                         fail
 RR-3    none (Section 4)                                               open
 RR-4    none (Section 4)                                               open
 ER-3    bench mbist, test at once after an abort, ECO top, r28         pass
-ER-3    MBIST simulation, full test after 14 aborts, ECO top, r28      open
+ER-3    MBIST simulation, full test after 14 aborts, ECO top, r28      pass
 ER-7    ECO top's sign-off, slack at the three macro pins, run r28     pass
 ======  ==========================================================  =========
 
@@ -261,6 +261,13 @@ allows. DR-5's shift simulation (16 chains, 5,588 edges a phase) and DR-6's
 MBIST simulation (20 SRAMs, March C-) pass on the final netlists of runs
 r20, r22 and r23 (the release build) with the final slice. On run r18 the MBIST simulation failed the Hadamard
 buffer behind the ECO's table pin buffers, which have since been removed.
+On the ECO top of run r28, the MBIST simulation of the test patch as
+committed in 12815b9 (14 aborts, then a full test) passes: every abort
+lands where planned, both aborts in the done cycle read MBIST_STAT 000001,
+the A_BIST_EN rule holds at all 20 macros and all 20 reach done with no
+fail bit (build 2,595 s, run 3,468 s). Its first run had failed on the
+bench's own count and abort timing, which predated the held start (run
+record r28).
 
 DR-10 fails on the flow's final top of run r20 (extracted, slow corner). The
 skew check gives clk_core 1.249 ns, shift phase 0 0.948 ns and phase 2

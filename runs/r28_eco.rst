@@ -193,16 +193,21 @@ floorplans          pass (the ECO keeps release 1.1's floorplan)
 xprop               pass, 158,800 checks over 400 cycles, patched RTL
 scan                pass, 16 chains of 1,392 to 1,394 flops, 5,588 edges a
                     phase; the slice's 4 chains pass
-mbist               fail on the bench's own accounting: through 14 aborts
-                    and the full test the A_BIST_EN rule held at all 20
-                    macros, every macro was done without a fail bit, and
-                    12 aborts landed where planned; the count and the abort
-                    timing did not yet allow for the held start (17 macros
-                    took the 2 w0 writes of the held start, 2,562 writes
-                    against 2,560, and three aborts landed 2 cycles early).
-                    Both are corrected in the test patch (the start's two
-                    writes at the 17 ungated macros, the March counted from
-                    7 cycles after the enable); that run had not finished
+mbist               first run fail on the bench's own accounting: through
+                    14 aborts and the full test the A_BIST_EN rule held at
+                    all 20 macros, every macro was done without a fail bit,
+                    and 12 aborts landed where planned; the count and the
+                    abort timing did not yet allow for the held start (17
+                    macros took the 2 w0 writes of the held start, 2,562
+                    writes against 2,560, and three aborts landed 2 cycles
+                    early). Both are corrected in the test patch (the
+                    start's two writes at the 17 ungated macros, the March
+                    counted from 7 cycles after the enable). Second run,
+                    on the test patch of 12815b9: pass, all 14 aborts
+                    where planned, both aborts in the done cycle read
+                    MBIST_STAT 000001, the rule held at all 20 macros, all
+                    20 done with no fail bit (17 with 2,562 writes); build
+                    2,595 s, run 3,468 s
 holdbuf             slice 4.02%, top 6.29%
 skew                clk_core 0.711 ns, clk_cfg 0.197 ns, shift phases 0.576
                     to 0.703 ns, crossing pairs -0.233 ns

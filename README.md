@@ -64,10 +64,11 @@ alone, which stands in signoff/pending as a 'tool:' row, so with that row
 it ends in SIGNOFF OPEN like release 1.1's top. Of the project checks on
 the ECO top, size, floorplans, xprop, scan shift through all 16 chains,
 hold buffers, skew, IR at 1.25 times shift power and the proofs pass. The
-MBIST simulation with its 14 aborted tests kept the A_BIST_EN rule at all
-20 macros and ended without a fail bit, but failed its own count and abort
-timing, which did not yet allow for the held start; corrected, it had not
-finished when this was written (run record r28). Flat timing of the ECO top with its four slices passes all eight sessions (setup +0.134 ns, hold +0.021 ns).
+MBIST simulation passes: each of its 14 aborted tests landed where planned,
+the A_BIST_EN rule held at all 20 macros, and the full test that followed
+reached done at all 20 SRAMs without a fail bit. Its first run had failed on
+its own count and abort timing, which did not yet allow for the held start
+(run record r28). Flat timing of the ECO top with its four slices passes all eight sessions (setup +0.134 ns, hold +0.021 ns).
 
 ## Targets and results
 
@@ -118,7 +119,7 @@ Open, each with its figure in signoff/pending where sign-off reads it:
   in place of release 1.1's top; RR-3 and RR-4, found in that work, are
   open (design review, Section 4);
 - the ECO top's mutant bar, 24 of 30, with a proof for each survivor (a
-  'tool:' row), and its MBIST simulation (run record r28).
+  'tool:' row; run record r28).
 
 The causes and fixes of the misses closed since release 1.0 are in run
 records r24 to r26.
