@@ -215,11 +215,13 @@ pictures: $(SLICE)/groute.odb $(TOP)/placed.odb
 	cp $(SLICE)/reports/srch_slice_placed.png $(SLICE)/reports/slice_congestion.png \
 	   $(SLICE)/reports/channel_congestion.png $(TOP)/reports/srch_top_placed.png $(IMAGES)/
 
-# layouts as streamed, drawn by KLayout, and the top's congestion at its route
-layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds
+# layouts as streamed, drawn by KLayout, and the top's congestion at its
+# route; the ECO top (eco.mk) is the one that ships
+layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds $(BUILD)/srch_top_eco/final.gds
 	@mkdir -p $(IMAGES)
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SLICE)/final.gds $(IMAGES)/srch_slice_layout.png 560
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP)/final.gds $(IMAGES)/srch_top_layout.png 560
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(BUILD)/srch_top_eco/final.gds $(IMAGES)/srch_top_eco_layout.png 560
 	cp $(TOP)/reports/top_congestion.png $(IMAGES)/srch_top_congestion.png
 
 # =============================================================================
