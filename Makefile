@@ -233,13 +233,17 @@ layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds $(BUILD)/srch_top_eco/final
 SIGNOFF_EARLY := lock,design,bench,coverage,mutants
 SIGNOFF_BASE  := lock,design,bench
 SIGNOFF_ECO   := design,bench,coverage,mutants
+# The ECO top's mutants are the longest part (1,674 s on 4 cores), so that
+# run gets 8 cores; the base top's, whose bench alone runs, gets 2.
+CI_ECO_CORES  ?= 8
+CI_BASE_CORES ?= 2
 
 signoff-bench: eco-src | $(BUILD)/.exists
 	@$(SIGNOFF) run signoff/srch_slice.toml -j $(NUM_CORES) --only $(SIGNOFF_EARLY) \
 	    --out $(BUILD)/signoff/ci_srch_slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(SIGNOFF) run signoff/srch_top.toml -j $(NUM_CORES) --only $(SIGNOFF_BASE) \
+	$(SIGNOFF) run signoff/srch_top.toml -j $(CI_BASE_CORES) --only $(SIGNOFF_BASE) \
 	    --out $(BUILD)/signoff/ci_srch_top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/srch_top_eco.toml -j $(NUM_CORES) --only $(SIGNOFF_ECO) \
+	$(SIGNOFF) run signoff/srch_top_eco.toml -j $(CI_ECO_CORES) --only $(SIGNOFF_ECO) \
 	    --out $(BUILD)/signoff/ci_srch_top_eco > $(BUILD)/signoff_top_eco.log 2>&1; eco=$$?; \
 	wait $$slice; slice=$$?; \
 	wait $$top; top=$$?; \
