@@ -26,7 +26,9 @@ FINAL_CHECKS := check-size check-floorplan check-top-floorplan check-xprop \
 # other. Their output is kept in build/checks_eco/signoff_mbist.log and
 # signoff_checks.log and shown after them; flat timing reads what the ECO
 # top's run leaves. Each check runs whatever the others gave, and the
-# verdict lists every one that failed.
+# verdict lists every one that failed. The two tops' runs and the MBIST
+# simulation's build hold about 36 GB together (run record r29): no other
+# top-level sign-off may run beside them.
 ECO_LANE_CHECKS  = $(filter-out eco-check-mbist,$(ECO_FINAL_CHECKS))
 MBIST_CORES     ?= 6
 

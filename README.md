@@ -107,7 +107,11 @@ since a sign-off whose every failing item stands in signoff/pending exits
 without error; only SIGNOFF PASS counts as signed off, so the top is not.
 
 The functional ECO on release 1.1 (above and run record r28) fixes RR-1 and
-RR-2; release 1.2, its build from an empty build/, is not yet made.
+RR-2; release 1.2, its build from an empty build/, is not yet made. A first
+build (run record r29) repeated release 1.1's databases and r28's ECO top
+byte for byte and passed the slice at the release bars, but a release run
+started beside make's top sign-offs ran the machine out of memory, and the
+ECO top's bench timed out in the thrashing, so that build is not a release.
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
