@@ -12,6 +12,9 @@ stopped that release run at 10:52. In that time the bench run saturate of
 make's own ECO-top sign-off gave no verdict within the check's 10 minutes,
 so that sign-off fails on the bench. The failure is a time-out from the
 load, not the design's, but the run cannot stand as the release build.
+Its remaining runs (the two tops' sign-offs and the ECO top's checks) were
+stopped at 10:55, when they again held 41 GB, so it gives no verdict of
+``make signoff``, no MBIST or flat timing result and no hand-off.
 
 What the run showed
 ===================
