@@ -19,18 +19,28 @@ FINAL_CHECKS := check-size check-floorplan check-top-floorplan check-xprop \
 # Release 1.1's levels are built first, then the functional ECO on its top.
 # The slice's run starts once the slice is built and runs beside the top's
 # build; it must end before the tops' runs, since their levels check reads
-# it. The release's top is signed off beside the ECO's build and sign-off.
-# The project checks other than flat timing read only the final databases
-# and netlists, so they run on the ECO top beside the sign-off runs, in two
-# lanes: the MBIST simulation, the longest, alone in one, the rest in the
-# other. Their output is kept in build/checks_eco/signoff_mbist.log and
-# signoff_checks.log and shown after them; flat timing reads what the ECO
-# top's run leaves. Each check runs whatever the others gave, and the
-# verdict lists every one that failed. The two tops' runs and the MBIST
-# simulation's build hold about 36 GB together (run record r29): no other
-# top-level sign-off may run beside them.
+# it. Release 1.1's top is signed off beside the ECO's build. The project
+# checks other than flat timing read only the final databases and netlists.
+# The machine has 47 GB and no swap, and the runs below are placed by their
+# peaks as measured in run record r30: a top's sign-off held up to 12.3 GB
+# in its own process, 2.8 GB in a timing run and 4.3 GB in its DRC runs;
+# the MBIST simulation's build 5.2 GB in Verilator and up to 4.3 GB in
+# each compiler process, and the top scan check's build as much. With both
+# tops' sign-offs and both builds at once (commit 93fbc4c) the processes
+# held 50 GB and the kernel stopped the ECO top's sign-off (run r30). So
+# the MBIST simulation's build, at four jobs, runs beside release 1.1's
+# top's sign-off alone; the ECO top's sign-off starts once that build has
+# ended, and the other checks once release 1.1's top's sign-off has ended.
+# Flat timing reads what the ECO top's run leaves. The sign-offs' and the
+# checks' output is kept in build/signoff_*.log and
+# build/checks_eco/signoff_*.log and shown after them. Each check runs
+# whatever the others gave, and the verdict lists every one that failed.
+# No other top-level sign-off may run beside make signoff.
 ECO_LANE_CHECKS  = $(filter-out eco-check-mbist,$(ECO_FINAL_CHECKS))
-MBIST_CORES     ?= 6
+MBIST_CORES     ?= 4
+MBIST_LOG        = $(ECO_CHECKS)/signoff_mbist.log
+# the simulation opens its log once the build has ended
+MBIST_RUN_LOG    = $(ECO_CHECKS)/mbist/run.log
 
 signoff:
 	@$(MAKE) --no-print-directory slice-gds slice-views
@@ -44,20 +54,23 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
 	if ! $(MAKE) --no-print-directory eco-gds; then \
 	    wait $$top; cat $(BUILD)/signoff_top.log; echo "MAKE SIGNOFF FAIL: ECO build"; exit 1; fi; \
-	echo "[check] eco-check-mbist" > $(ECO_CHECKS)/signoff_mbist.log; \
+	echo "[check] eco-check-mbist" > $(MBIST_LOG); rm -f $(MBIST_RUN_LOG); \
 	$(MAKE) --no-print-directory eco-check-mbist $(ECO_INPUTS) NUM_CORES=$(MBIST_CORES) \
-	    >> $(ECO_CHECKS)/signoff_mbist.log 2>&1 & mbist=$$!; \
-	$(MAKE) --no-print-directory eco-checks ECO_FLAT=0 ECO_FINAL_CHECKS="$(ECO_LANE_CHECKS)" \
-	    > $(ECO_CHECKS)/signoff_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) || failed="$$failed srch_top_eco"; \
-	echo "[check] check-flat-timing"; \
-	$(MAKE) --no-print-directory check-flat-timing $(ECO_INPUTS) || failed="$$failed check-flat-timing"; \
+	    >> $(MBIST_LOG) 2>&1 & mbist=$$!; \
+	while kill -0 $$mbist 2>/dev/null && [ ! -e $(MBIST_RUN_LOG) ]; do sleep 20; done; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_CORES=$(TOP_SIGNOFF_CORES) > $(BUILD)/signoff_top_eco.log 2>&1 & eco=$$!; \
 	wait $$top || failed="$$failed srch_top"; \
 	cat $(BUILD)/signoff_top.log; \
+	$(MAKE) --no-print-directory eco-checks ECO_FLAT=0 ECO_FINAL_CHECKS="$(ECO_LANE_CHECKS)" \
+	    > $(ECO_CHECKS)/signoff_checks.log 2>&1 & checks=$$!; \
+	wait $$eco || failed="$$failed srch_top_eco"; \
+	cat $(BUILD)/signoff_top_eco.log; \
+	echo "[check] check-flat-timing"; \
+	$(MAKE) --no-print-directory check-flat-timing $(ECO_INPUTS) || failed="$$failed check-flat-timing"; \
 	wait $$checks || failed="$$failed checks"; \
 	cat $(ECO_CHECKS)/signoff_checks.log; \
 	wait $$mbist || failed="$$failed eco-check-mbist"; \
-	cat $(ECO_CHECKS)/signoff_mbist.log; \
+	cat $(MBIST_LOG); \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 
