@@ -343,6 +343,17 @@ eco-mbist-frozen  rule broken 57 times at 3 of 20 SRAMs on release 1.1's      PA
                   netlists
 ================  ==========================================================  ======
 
+Run r30, a build of the same from an empty build folder that is no release
+(its ECO top's sign-off was stopped for want of memory and run again), gave
+every result of this table again on its ECO top from ``make signoff``'s two
+check lanes: the same chains, 158,800 xprop checks, 31,054 logic cells at
+the ECO top, hold buffers 4.02% and 6.29% (3,851 cells), the same skew and
+shift IR figures, the eight proofs, flat timing in all eight sessions on
+the stopped run's outputs (setup +0.134 ns, hold +0.021 ns), and the MBIST
+simulation with all 14 aborts where planned, the rule kept at all 20 macros
+and all 20 done with no fail bit (BIST entry after 1,465 cycles, March C-
+in 5,122, build 2,141 s, run 2,946 s).
+
 The slice's own skew check reads 0.525 ns for clk_core and clk_shift on the
 release build. On a trial tree built outside the flow on the placed slice
 (clusters of 8, hold repair with 50 ps margin) it gave 0.478 ns for clk_core

@@ -240,6 +240,8 @@ RR-1    MBIST simulation, 14 aborts, ECO top's final netlist, r28      pass
 RR-1    the same tests on release 1.1's RTL and final netlist, r28     fail
 RR-2    bench resets, overrun on a dwell's last segment, run r28       pass
 RR-2    the same on release 1.1's RTL, run r28                         fail
+RR-1    bench mbist, MBIST simulation, ECO top, run r30                pass
+RR-2    bench resets, overrun on a dwell's last segment, r30           pass
 RR-3    none (Section 4)                                               open
 RR-4    none (Section 4)                                               open
 ER-3    bench mbist, test at once after an abort, ECO top, r28         pass

@@ -44,7 +44,10 @@ make applies to a copy of the sources, and a scripted stage copies the
 changed logic into release 1.1's final top. The ECO top (sign-off
 configuration srch_top_eco) is what `make handoff` hands off. Release 1.2,
 the same built from an empty build/, has not been made yet, so the figures
-below come from run r28's working build on release 1.1's databases.
+below come from run r28's working build on release 1.1's databases. Run
+r30 built the same from an empty build/ on a new machine and read the same
+figures (run record r30), but it is no release, since the ECO top's
+sign-off had to run again after the kernel had stopped it.
 
 | ECO target | Limit | Measured in run r28 |
 |---|---|---|
@@ -83,7 +86,7 @@ its own count and abort timing, which did not yet allow for the held start
 | Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r27, de269c3 |
 | Global route, top | no overflow | 0 | r27, de269c3 |
 | Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r27, de269c3 |
-| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 50 s in the top's sign-off and 46 s in the slice's (over, open) | r27, de269c3 |
+| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 50 s in the top's sign-off and 46 s in the slice's (over, open); in run r30, on a new machine, 47 s at the top, 48 s at the ECO top and 36.5 s at the slice | r27, de269c3; r30, 91817f3 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r27, de269c3 |
 | Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r27, de269c3 |
 | Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.749 ns, shift phases 0.579 to 0.748 ns, crossing pairs -0.260 ns | r27, de269c3 |
@@ -107,18 +110,24 @@ since a sign-off whose every failing item stands in signoff/pending exits
 without error; only SIGNOFF PASS counts as signed off, so the top is not.
 
 The functional ECO on release 1.1 (above and run record r28) fixes RR-1 and
-RR-2; release 1.2, its build from an empty build/, is not yet made. A first
-build (run record r29) repeated release 1.1's databases and r28's ECO top
-byte for byte and passed the slice at the release bars, but a release run
-started beside make's top sign-offs ran the machine out of memory, and the
-ECO top's bench timed out in the thrashing, so that build is not a release.
+RR-2; release 1.2, its build from an empty build/, is not yet made. Two
+builds from an empty build/ repeated release 1.1's figures and r28's ECO top
+and passed the slice at the release bars, and both ran the machine (47 GB,
+no swap) out of memory. In the first (run record r29) a release run started
+beside make's top sign-offs did; in the second (run record r30) make's own
+order did, with both tops' sign-offs, the MBIST simulation's build and the
+scan check's build at once, and the kernel stopped the ECO top's sign-off.
+`make signoff` now places those runs by their measured peaks, and release
+1.2 stays to be built with it.
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
 - the top's mutant bar, 25 of 30, with a proof for each survivor (a
   'tool:' row);
 - the bench's run time, 50 s at the top and 46 s at the slice against 40 s
-  (run record r27 gives where the time goes);
+  (run record r27 gives where the time goes); in run r30, on a new
+  machine, 47 s at the top and 48 s at the ECO top, and 36.5 s at
+  the slice, under the bar;
 - RR-1 and RR-2 in release 1.1's RTL, fixed by the ECO top, which ships
   in place of release 1.1's top; RR-3 and RR-4, found in that work, are
   open (design review, Section 4);
