@@ -133,6 +133,11 @@ What the run showed
   had written (setup +0.134 ns, hold +0.021 ns, 370 s), and again on the
   outputs of the sign-off run by hand (setup +0.134 ns, func at the slow
   corner; hold +0.021 ns, func at the fast corner; 565 s).
+- ``make handoff`` then wrote the 28 views of the slice and the ECO top
+  (HANDOFF PASS, 256 s), ``make handoff-tables`` the integration tables
+  (140 s), from which the integration notes are now written, and ``make
+  layout-pictures`` the pictures (38 s). The slice's and release 1.1's
+  top's pictures came out byte for byte those of run r27.
 
 SHA-256 of the final databases
 ==============================

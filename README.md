@@ -8,9 +8,11 @@ early-late loops that measure gated EV-DO pilot, MAC and data-burst energy.
 It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 (`srch_slice`) around a top spine (`srch_top`), with 20 SRAMs.
 
-<img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
+<img src="runs/img/srch_top_eco_layout.png" alt="Top layout as streamed" width="400">
 
-The top as streamed in release 1.1 (run r27) and drawn by KLayout: the four
+The ECO top, the block that ships, as streamed in run r30 and drawn by
+KLayout (`make layout-pictures`; release 1.1's top, drawn in the same run,
+is runs/img/srch_top_layout.png, byte for byte the picture of run r27): the four
 slices, each with its table bar across its middle, the segment buffers and
 the PN table at the spine's west and east ends, and the Hadamard buffer
 along the north slices. Pictures of earlier stages are kept with their run
