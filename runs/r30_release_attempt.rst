@@ -81,7 +81,14 @@ build took 36 minutes, so the new order is expected to end about 20 to 25
 minutes later than the old one would have. A stand-in of the recipe with
 each step replaced by a timed echo ran the steps in that order, and its
 verdict named a failing ECO sign-off or MBIST check. The new order has not
-yet run on the design.
+yet run on the design in full. Its second phase was measured on this build
+afterwards: a sign-off of the ECO top (its own folder, stopped after 42
+minutes) with the top scan check's build at four jobs started five minutes
+into it held at most 26.7 GB in use (21:42:57; the sign-off's process 10.3
+GB, Verilator 4.0 GB, four compiler processes 12.4 GB). One compiler
+process of that build reached 5.7 GB, more than the 4.3 GB that
+flow/signoff.mk's comment gives, so a build at four jobs may take up to
+about 27 GB.
 
 What the run showed
 ===================
