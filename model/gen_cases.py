@@ -70,6 +70,7 @@ OP_NOSYNC_VALID = 16   # fe_sync without fe_valid
 
 SEQ_AXI_CASES    = 1
 SEQ_RESET_CYCLES = 2
+SEQ_MBIST_CUTS   = 4
 
 RESP_OKAY   = 0
 RESP_SLVERR = 2
@@ -87,6 +88,17 @@ PASS_CYCLES     = 544
 SWEEP_SAMPLES   = (-(-512 // (LANES // 2)) * PASS_CYCLES + 160 + 11) // 12
 REPORT_SAMPLES  = SWEEP_SAMPLES + 80
 HALT_SAMPLES    = 46      # one pass; a resync or MBIST stops at a pass boundary
+CUT_SAMPLES     = 6500    # the bench's sequence of MBIST cuts
+
+# A fast front end may take 11 cycles a sample (stream bit 9). A sweep holds
+# the sequencer and reads its buffer for SWEEP_HOLD cycles after its
+# segment's end, its last cycle, and passes start PROLOGUE_CYCLES + 544 p
+# cycles after that end. A segment that ends within SWEEP_HOLD is an overrun,
+# and the segment after it is not written if its first word comes in time.
+FAST_CYCLES     = 11
+SWEEP_PASSES    = -(-512 // (LANES // 2))
+SWEEP_HOLD      = 46903
+PROLOGUE_CYCLES = SWEEP_HOLD - SWEEP_PASSES * PASS_CYCLES
 STATUS_GUARD    = 20
 EDGE_GUARD      = 40
 PRE_SAMPLES     = 400
@@ -195,6 +207,12 @@ class Engine:
         self.sweep_from = None
         self.sweep_to = None
         self.sweep_halted = False
+        self.sweep_start = None
+        self.sweep_stop = None
+        self.read_end = None
+        self.read_buffer = None
+        self.unwritten = {}
+        self.overruns = 0
 
     @staticmethod
     def settings(regs):
@@ -229,6 +247,20 @@ class Engine:
         if self.sweep_to is not None and self.sweep_to > slot:
             self.sweep_to = min(self.sweep_to, slot + within)
             self.sweep_halted = True
+        self.stop_at_pass(self.case.cycle(slot) if within else None)
+        if self.read_end is not None:
+            self.read_end = min(self.read_end, self.case.cycle(slot))
+
+    def last_pass(self, cycle):
+        """Pass of the running sweep that is under way at cycle (-1 in the prologue)."""
+        return (cycle - self.sweep_start - PROLOGUE_CYCLES) // PASS_CYCLES
+
+    def stop_at_pass(self, cycle):
+        """The sweep starts no pass after cycle; None stops it at once."""
+        if self.sweep_stop is None or cycle is None:
+            self.sweep_stop = None
+        elif cycle <= self.sweep_stop:
+            self.sweep_stop = self.sweep_start + PROLOGUE_CYCLES + PASS_CYCLES * (self.last_pass(cycle) + 1)
 
     def sweep_status(self, slot):
         """STATUS sweep bit and whether it is certain at this slot."""
@@ -245,7 +277,23 @@ class Engine:
         self.dwell = None
         self.dwell_meta = None
 
+    # The sweep runs on, and a dwell short of its last segment is lost
+    def overrun(self):
+        self.overruns = min(self.overruns + 1, 0xFFFF)
+        self.abandon()
+
     # Segments
+    def segment_lost(self, start, index):
+        """Whether the input stage leaves a segment unwritten, counted at its first word."""
+        key = (self.origin, index)
+        if key not in self.unwritten:
+            first = self.case.cycle(start + 4 + self.shadow["dec_phase"])
+            self.unwritten[key] = (self.read_end is not None and first <= self.read_end
+                                   and index % 2 == self.read_buffer)
+            if self.unwritten[key]:
+                self.overruns = min(self.overruns + 1, 0xFFFF)
+        return self.unwritten[key]
+
     def segment_end(self, slot, index):
         case = self.case
         start = slot - model.SEG_SAMPLES
@@ -259,6 +307,15 @@ class Engine:
         self.known = True
         if self.shadow["agc_en"]:
             self.gain = model.agc_step(self.gain, io, self.shadow["agc_target"])
+
+        if self.segment_lost(start, index):
+            return
+
+        # Timed at the odd sample of chip 511, which ends the segment
+        done = case.cycle(slot - 4 + self.shadow["dec_phase"])
+        if self.sweep_stop is not None and done <= self.sweep_stop:
+            self.overrun()
+            return
 
         # A dwell starts only on a segment written wholly after an MBIST exit
         eligible = (self.synced and slot - model.SEG_SAMPLES >= self.resume_after
@@ -277,8 +334,12 @@ class Engine:
             self.counter += 1
 
         self.sweep_from = slot
-        self.sweep_to = slot + SWEEP_SAMPLES
+        self.sweep_to = case.slot_at(case.cycle(slot) + 12 * SWEEP_SAMPLES)
         self.sweep_halted = False
+        self.sweep_start = done
+        self.sweep_stop = done + SWEEP_HOLD
+        self.read_end = self.sweep_stop
+        self.read_buffer = index % 2
         sums = model.segment_sums(words, index % 64)
         self.dwell.add(sums)
         if self.dwell.done:
@@ -293,7 +354,10 @@ class Engine:
     def advance(self, slot):
         """Handle every segment that ends at or before slot."""
         while self.synced:
-            end = self.origin + model.SEG_SAMPLES * (self.next_segment + 1)
+            start = self.origin + model.SEG_SAMPLES * self.next_segment
+            if start + 4 + self.shadow["dec_phase"] <= slot:
+                self.segment_lost(start, self.next_segment)
+            end = start + model.SEG_SAMPLES
             if end > slot:
                 return
             self.segment_end(end, self.next_segment)
@@ -393,7 +457,9 @@ class Engine:
             sweep, certain = self.sweep_status(slot)
             value = int(self.synced) | (sweep << 2) | (int(self.mbist) << 3)
             return value, 0xD if certain else 0x9
-        if address in (REG_DROPS, REG_OVERRUN):
+        if address == REG_OVERRUN:
+            return self.overruns, 0xFFFFFFFF
+        if address == REG_DROPS:
             return 0, 0xFFFFFFFF
         raise ValueError(f"no expected value for read of {address:#x}")
 
@@ -411,6 +477,7 @@ class Engine:
         self.counter = 0
         self.gain = 32
         self.io_last = 0
+        self.overruns = 0
         self.known = True
         self.table_ready = slot + 200
         self.resume_after = 0
@@ -434,6 +501,7 @@ class Case:
         self.length = pre + segments * model.SEG_SAMPLES + tail
         self.i, self.q = make_stream(self.length, pre, stations, noise, self.rng)
         self.sync_slots = [pre]
+        self.fast = []
         self.commands = []
         self.allow_idle_commit = False
         self.allow_drops = False
@@ -447,6 +515,26 @@ class Case:
         self.i = np.concatenate([self.i, more_i[self.length:]])
         self.q = np.concatenate([self.q, more_q[self.length:]])
         self.length = length
+
+    def pace(self, start, stop):
+        """Samples start to stop - 1 come FAST_CYCLES apart instead of 12."""
+        self.fast.append((start, stop))
+
+    def cycle(self, slot):
+        """clk_core cycles from sample 0 to sample slot."""
+        saved = sum(max(0, min(slot, stop) - start) for start, stop in self.fast)
+        return 12 * slot - (12 - FAST_CYCLES) * saved
+
+    def slot_at(self, cycle):
+        """First sample at or after cycle."""
+        low, high = 0, cycle // FAST_CYCLES + 1
+        while low < high:
+            middle = (low + high) // 2
+            if self.cycle(middle) < cycle:
+                low = middle + 1
+            else:
+                high = middle
+        return low
 
     def seg(self, index, chip=256, origin=None):
         """Slot of a chip in a segment counted from the sync at origin."""
@@ -502,10 +590,14 @@ def write_case(case, tracker=None):
     engine = case.engine
 
     sync = set(case.sync_slots)
+    fast = np.zeros(case.length, dtype=bool)
+    for start, stop in case.fast:
+        fast[start:stop] = True
     with open(folder / "stream.hex", "w") as out:
         out.write(header(case.name, "Front-end samples (sync, Q, I)"))
         for slot in range(case.length):
-            value = 0x800 | (int(slot in sync) << 8) | ((int(case.q[slot]) & 15) << 4) | (int(case.i[slot]) & 15)
+            value = (0x800 | (int(fast[slot]) << 9) | (int(slot in sync) << 8)
+                     | ((int(case.q[slot]) & 15) << 4) | (int(case.i[slot]) & 15))
             out.write(f"{value:03x}\n")
 
     with open(folder / "commands.hex", "w") as out:
@@ -683,7 +775,8 @@ def case_coherent():
 def case_mbist():
     rng = np.random.default_rng(31)
     segments = 6
-    case = Case("mbist", segments, 303, stations_default(rng), noise=1.2, tail=300)
+    stations = stations_default(rng)
+    case = Case("mbist", segments, 303, stations, noise=1.2, tail=300)
     case.configure(20, search_settings(1, 1, 2, 6000, search=0))
     case.configure(case.seg(0, 100), [(REG_CTRL, ctrl_value(1))])
 
@@ -706,9 +799,17 @@ def case_mbist():
     request = case.seg(3, 0) + REPORT_SAMPLES + 8
     case.add(request, OP_TAP_IR, data=TAP_MBIST)
     case.add(request + 200, OP_CORE_RESET, data=16)
-    case.add(case.seg(4, 300), OP_TAP_IR, data=TAP_MBIST_STAT)
-    case.add(case.seg(4, 305), OP_MBIST_STAT)
-    resync = case.seg(4, 330)
+    case.add(case.seg(4, 120), OP_TAP_IR, data=TAP_MBIST_STAT)
+    case.add(case.seg(4, 125), OP_MBIST_STAT)
+
+    # Tests cut short across the March, then a full one, while the search
+    # waits for a sync. The stream is carried on past the old end for them.
+    cuts = case.seg(4, 130)
+    case.add(cuts, OP_SEQUENCE, data=SEQ_MBIST_CUTS)
+    resync = cuts + CUT_SAMPLES
+    tail = case.length - case.seg(5, 330)
+    case.extend(segments + 2, stations, 1.2, 304)
+    case.length = resync + model.SEG_SAMPLES + tail
     case.sync_slots.append(resync)
     case.configure(resync + 60, search_settings(1, 1, 2, 6000))
     case.run_engine()
@@ -757,7 +858,8 @@ def case_protocol():
 def case_resets():
     rng = np.random.default_rng(71)
     segments = 6
-    case = Case("resets", segments, 707, stations_default(rng), noise=1.2, tail=0)
+    stations = stations_default(rng)
+    case = Case("resets", segments, 707, stations, noise=1.2, tail=0)
     case.configure(20, search_settings(1, 1, 2, 0, search=0) + [(REG_AGC, 9000)])
     case.configure(case.seg(0, 100), [(REG_CTRL, ctrl_value(1, agc=1))])
 
@@ -790,8 +892,33 @@ def case_resets():
         case.read(case.seg(1, 140, origin=second) + 2 * step, address, value)
     case.read(case.seg(1, 300, origin=second), REG_GAIN)
     case.read(case.seg(1, 310, origin=second), REG_IO)
-    case.length = case.seg(1, 400, origin=second)
+
+    # Overruns from a front end that runs fast, at 11 cycles a sample, from
+    # chip 160 of segment 1 into segment 4. Segment 1 ends in the last passes
+    # of segment 0's sweep, which runs on and reports from segment 0 alone.
+    # Segment 2's first word comes while that sweep still reads its buffer,
+    # so segment 2 is lost as well and segment 3 starts the next dwell.
+    # Segment 4 ends just before segment 3's sweep does, and segment 5's
+    # first word just after, so only segment 4 is lost.
+    case.extend(9, stations, 1.2, 708)
+    ends = [case.seg(k + 1, 0, origin=second) for k in range(5)]
+    nominal = 12 * model.SEG_SAMPLES
+    fast_from = case.seg(1, 160, origin=second)
+    late = 48
+    case.pace(fast_from, ends[3] - 4 + nominal - (SWEEP_HOLD - late))
+    done = [case.cycle(end - 4) for end in ends]
+    assert done[1] - done[0] + FAST_CYCLES * 8 < SWEEP_HOLD - 400
+    assert done[4] - done[3] == SWEEP_HOLD - late
+    assert case.cycle(ends[4] + 4) - done[3] == SWEEP_HOLD - late + 8 * 12
+    case.read(case.seg(2, 100, origin=second), REG_OVERRUN)
+    case.read(case.seg(2, 105, origin=second), REG_DROPS)
+    case.read(case.seg(3, 100, origin=second), REG_OVERRUN)
+    case.read(ends[4] + 120, REG_OVERRUN)
+    case.read(ends[4] + 125, REG_DROPS)
+    case.length = ends[4] + 160
     case.run_engine()
+    searched = [d["end"] for d in case.engine.dwells if d["reports"]]
+    assert case.engine.overruns == 3 and searched[-2:] == [ends[0], ends[3]]
     write_case(case)
 
 

@@ -313,4 +313,33 @@ module srch_hadamard (
     end
   end
 
+  // ==========================================================================
+  // A_BIST_EN rule
+  // ==========================================================================
+  // Checked on the delayed enable that the macro receives. A reset clears
+  // the history, so the first edge after it only records.
+  logic rule_armed;
+  logic bist_en_last;
+  logic access;
+  logic access_last;
+
+  assign access = func_men | (bist_men & bist_window);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_armed   <= 1'b0;
+      bist_en_last <= 1'b0;
+      access_last  <= 1'b0;
+    end else begin
+      if (rule_armed && (bist_en_q != bist_en_last)) begin
+        assert (!access && !access_last)
+          else $error("Hadamard buffer: access beside A_BIST_EN change");
+      end
+
+      rule_armed   <= 1'b1;
+      bist_en_last <= bist_en_q;
+      access_last  <= access;
+    end
+  end
+
 endmodule

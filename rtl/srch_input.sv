@@ -20,6 +20,9 @@ module srch_input (
 
   // MBIST: no buffer writes while set
   input  logic                 hold_writes,
+  input  logic                 read_busy,
+  input  logic                 read_buffer,
+  output logic                 write_lost,
 
   // Segment buffer writes
   output logic                 sb_wr_en,
@@ -55,6 +58,7 @@ module srch_input (
 
   logic        even_hit;
   logic        odd_hit;
+  logic        write_clash;
   logic        first_word;
   logic        last_word;
   logic        writes_on;
@@ -144,13 +148,18 @@ module srch_input (
   assign first_word = (smp_index[11:3] == 9'd0);
   assign last_word  = (smp_index[11:3] == 9'd511);
 
-  // Writes stay off from a hold until the next segment start
+  // A segment is not written into the buffer that a sweep is still reading,
+  // which only happens after an overrun
+  assign write_clash = odd_hit & read_busy & (smp_index[12] == read_buffer);
+  assign write_lost  = write_clash & writes_on;
+
+  // Writes stay off from a hold or a clash until the next segment start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writes_on <= 1'b0;
     end else if (smp_valid && smp_index[11:0] == 12'd0) begin
       writes_on <= ~hold_writes;
-    end else if (hold_writes) begin
+    end else if (hold_writes || write_clash) begin
       writes_on <= 1'b0;
     end
   end
@@ -169,7 +178,7 @@ module srch_input (
       if (even_hit) begin
         even_word <= {smp_q, smp_i};
       end
-      sb_wr_en <= odd_hit & writes_on & ~hold_writes;
+      sb_wr_en <= odd_hit & writes_on & ~hold_writes & ~write_clash;
       if (odd_hit) begin
         sb_wr_buf  <= smp_index[12];
         sb_wr_addr <= smp_index[11:3];
@@ -177,7 +186,7 @@ module srch_input (
       end
       seg_done <= odd_hit & last_word;
       if (odd_hit && last_word) begin
-        seg_valid <= writes_on & ~hold_writes;
+        seg_valid <= writes_on & ~hold_writes & ~write_clash;
         seg_index <= smp_index[17:12];
       end
     end

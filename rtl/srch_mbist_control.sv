@@ -16,6 +16,7 @@ module srch_mbist_control (
   // Engines
   output logic        bist_en,
   output logic        bist_start,
+  output logic        bist_run,
   input  logic [5:0]  bist_done,
   input  logic [19:0] bist_fail,
 
@@ -35,6 +36,7 @@ module srch_mbist_control (
 
   localparam logic [9:0] SETTLE_LAST = 10'd1023;
   localparam logic [9:0] WAIT_LAST   = 10'd3;
+  localparam logic [9:0] START_LAST  = 10'd2;
 
   mbist_state_t state;
   logic         requested;
@@ -55,8 +57,13 @@ module srch_mbist_control (
   assign all_done = &bist_done;
   assign entry    = (state == IDLE) & requested;
 
-  // Engines may still show done from an earlier run, so only a rise counts
-  assign record   = (state == RUN) & all_done & ~all_done_seen;
+  // Engines without a stop of their own may access their macros only while
+  // this is high. It falls a cycle ahead of bist_en on every exit.
+  assign bist_run = (state == RUN) & ~bist_start;
+
+  // Engines may still show done from an earlier run, so only a rise after
+  // the start counts
+  assign record   = bist_run & all_done & ~all_done_seen;
 
   // ==========================================================================
   // Sequence
@@ -100,14 +107,23 @@ module srch_mbist_control (
           count <= count + 10'd1;
           if (count == WAIT_LAST) begin
             bist_start <= 1'b1;
+            count      <= '0;
             state      <= RUN;
           end
         end
 
-        RUN : ;
+        // The start is held for three cycles, so that an engine cut short
+        // earlier has its compare pipe flushed before the March begins
+        RUN : begin
+          if (bist_start && count != START_LAST) begin
+            bist_start <= 1'b1;
+            count      <= count + 10'd1;
+          end
+        end
 
         default : begin
-          count <= count + 10'd1;
+          bist_en <= 1'b0;
+          count   <= count + 10'd1;
           if (count == WAIT_LAST) begin
             mbist_stop <= 1'b0;
             state      <= IDLE;
@@ -115,9 +131,12 @@ module srch_mbist_control (
         end
       endcase
 
-      // Exit from any active state once the request falls
+      // Exit from any active state once the request falls. From a run the
+      // enable falls in the first exit cycle, after bist_run.
       if (~requested & (state != IDLE) & (state != EXIT)) begin
-        bist_en    <= 1'b0;
+        if (state != RUN) begin
+          bist_en <= 1'b0;
+        end
         bist_start <= 1'b0;
         count      <= '0;
         state      <= EXIT;

@@ -33,6 +33,9 @@ module srch_sequencer (
   output logic                 table_ready,
   output logic                 sweep_active,
   output logic [15:0]          overrun_count,
+  input  logic                 write_lost,
+  output logic                 read_busy,
+  output logic                 read_buffer,
 
   // Slice buses, one set per slice
   output logic                 bc_valid [4],
@@ -60,6 +63,7 @@ module srch_sequencer (
   output logic                 mbist_stopped,
   input  logic                 bist_en,
   input  logic                 bist_start,
+  input  logic                 bist_run,
   output logic                 bist_done,
   output logic [2:0]           bist_fail
 );
@@ -129,6 +133,7 @@ module srch_sequencer (
 
   // MBIST
   logic        quiet;
+  logic        sb_engine_men;
   logic        sb_bist_men;
   logic        sb_bist_wen;
   logic        sb_bist_ren;
@@ -136,6 +141,7 @@ module srch_sequencer (
   logic [15:0] sb_bist_din;
   logic        sb_bist_done;
   logic [1:0]  sb_bist_fail;
+  logic        pn_engine_men;
   logic        pn_bist_men;
   logic        pn_bist_wen;
   logic        pn_bist_ren;
@@ -224,11 +230,12 @@ module srch_sequencer (
     end
   end
 
-  // Segments lost to a sweep still running
+  // Segments lost to a sweep still running: the one that ends during it and
+  // the next, which the input stage does not write into the buffer being read
   always_ff @(posedge clk) begin
     if (status_clear) begin
       overrun_count <= '0;
-    end else if (overrun && !(&overrun_count)) begin
+    end else if ((overrun || write_lost) && !(&overrun_count)) begin
       overrun_count <= overrun_count + 16'd1;
     end
   end
@@ -280,6 +287,10 @@ module srch_sequencer (
   end
 
   assign sweep_active = sweep_busy;
+
+  // A halting sweep gives its buffer up to the input stage, as before
+  assign read_busy   = sweep_busy & ~sweep_halt;
+  assign read_buffer = segment[0];
 
   // ==========================================================================
   // Lane loads
@@ -462,7 +473,7 @@ module srch_sequencer (
     .clk   (clk),
     .rst_n (rst_n),
     .start (bist_start),
-    .men   (sb_bist_men),
+    .men   (sb_engine_men),
     .wen   (sb_bist_wen),
     .ren   (sb_bist_ren),
     .addr  (sb_bist_addr),
@@ -480,7 +491,7 @@ module srch_sequencer (
     .clk   (clk),
     .rst_n (rst_n),
     .start (bist_start),
-    .men   (pn_bist_men),
+    .men   (pn_engine_men),
     .wen   (pn_bist_wen),
     .ren   (pn_bist_ren),
     .addr  (pn_bist_addr),
@@ -490,7 +501,52 @@ module srch_sequencer (
     .fail  (pn_bist_fail)
   );
 
+  // The engines have no stop and run on after an abort, so their memory
+  // enables are cut before bist_en changes
+  assign sb_bist_men = sb_engine_men & bist_run;
+  assign pn_bist_men = pn_engine_men & bist_run;
+
   assign bist_done = sb_bist_done & pn_bist_done;
   assign bist_fail = {pn_bist_fail, sb_bist_fail};
+
+  // ==========================================================================
+  // A_BIST_EN rule
+  // ==========================================================================
+  // Neither enable of a macro may be high at an edge where A_BIST_EN is seen
+  // to change, nor at the edge before. A reset clears the history, so the
+  // first edge after it only records.
+  logic       rule_armed;
+  logic       bist_en_last;
+  logic [1:0] sb_access;
+  logic [1:0] sb_access_last;
+  logic       pn_access;
+  logic       pn_access_last;
+
+  assign sb_access[0] = sb_men[0] | sb_bist_men;
+  assign sb_access[1] = sb_men[1] | sb_bist_men;
+  assign pn_access    = pn_men | pn_bist_men;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rule_armed     <= 1'b0;
+      bist_en_last   <= 1'b0;
+      sb_access_last <= '0;
+      pn_access_last <= 1'b0;
+    end else begin
+      if (rule_armed && (bist_en != bist_en_last)) begin
+        assert (!sb_access[0] && !sb_access_last[0])
+          else $error("segment buffer 0: access beside A_BIST_EN change");
+        assert (!sb_access[1] && !sb_access_last[1])
+          else $error("segment buffer 1: access beside A_BIST_EN change");
+        assert (!pn_access && !pn_access_last)
+          else $error("PN table: access beside A_BIST_EN change");
+      end
+
+      rule_armed     <= 1'b1;
+      bist_en_last   <= bist_en;
+      sb_access_last <= sb_access;
+      pn_access_last <= pn_access;
+    end
+  end
 
 endmodule

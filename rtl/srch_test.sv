@@ -22,6 +22,7 @@ module srch_test (
   output logic                 mbist_active,
   output logic                 bist_en,
   output logic                 bist_start,
+  output logic                 bist_run,
   input  logic [5:0]           bist_done,
   input  logic [19:0]          bist_fail
 );
@@ -62,6 +63,7 @@ module srch_test (
     .mbist_stopped (mbist_stopped),
     .bist_en       (bist_en_q),
     .bist_start    (bist_start),
+    .bist_run      (bist_run),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
     .done          (result_done),

@@ -214,6 +214,7 @@ module srch_top (
   logic        mbist_stopped;
   logic        bist_en;
   logic        bist_start;
+  logic        bist_run;
   logic [5:0]  bist_done;
   logic [19:0] bist_fail;
 
@@ -235,6 +236,7 @@ module srch_top (
     .mbist_active  (mbist_active),
     .bist_en       (bist_en),
     .bist_start    (bist_start),
+    .bist_run      (bist_run),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail)
   );
@@ -242,6 +244,9 @@ module srch_top (
   // ==========================================================================
   // Input stage
   // ==========================================================================
+  logic        read_busy;
+  logic        read_buffer;
+  logic        write_lost;
   logic        sb_wr_en;
   logic        sb_wr_buf;
   logic [8:0]  sb_wr_addr;
@@ -268,6 +273,9 @@ module srch_top (
     .agc_en       (agc_en),
     .agc_target   (agc_target),
     .hold_writes  (mbist_stop),
+    .read_busy    (read_busy),
+    .read_buffer  (read_buffer),
+    .write_lost   (write_lost),
     .sb_wr_en     (sb_wr_en),
     .sb_wr_buf    (sb_wr_buf),
     .sb_wr_addr   (sb_wr_addr),
@@ -332,6 +340,9 @@ module srch_top (
     .table_ready    (table_ready),
     .sweep_active   (sweep_active),
     .overrun_count  (overrun_count),
+    .write_lost     (write_lost),
+    .read_busy      (read_busy),
+    .read_buffer    (read_buffer),
     .bc_valid       (bc_valid),
     .bc_data        (bc_data),
     .ld_valid       (ld_valid),
@@ -353,6 +364,7 @@ module srch_top (
     .mbist_stopped  (mbist_stopped),
     .bist_en        (bist_en),
     .bist_start     (bist_start),
+    .bist_run       (bist_run),
     .bist_done      (bist_done[0]),
     .bist_fail      (bist_fail[2:0])
   );

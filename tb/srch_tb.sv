@@ -41,6 +41,7 @@ module srch_tb;
   localparam int SEQ_AXI_CASES    = 1;
   localparam int SEQ_RESET_CYCLES = 2;
   localparam int SEQ_BOUNDARY     = 3;
+  localparam int SEQ_MBIST_CUTS   = 4;
 
   // Cycles that a sequence adds to the watchdog
   localparam longint SEQ_BOUNDARY_CYCLES = 1200000;
@@ -357,6 +358,7 @@ module srch_tb;
   bit  streaming;
   bit  stream_done;
   int  sample_phase;
+  int  sample_last;
   bit  sync_without_valid;
 
   // Zero samples driven by a sequence, counted from their own sync
@@ -370,6 +372,7 @@ module srch_tb;
     streaming = 1'b0;
     stream_done = 1'b0;
     sample_phase = 0;
+    sample_last = 11;
     sync_without_valid = 1'b0;
     zero_stream = 1'b0;
     zero_sync_due = 1'b0;
@@ -381,7 +384,9 @@ module srch_tb;
     fe_sync = 1'b0;
   end
 
-  // One sample every 12 cycles: the 8x rate of 1.2288 Mcps at 96 cycles a chip
+  // One sample every 12 cycles: the 8x rate of 1.2288 Mcps at 96 cycles a
+  // chip. A stream sample with bit 9 set is followed by the next one after 11
+  // cycles, as from a front end that runs fast.
   initial begin
     forever begin
       core_edge();
@@ -411,12 +416,13 @@ module srch_tb;
           fe_sync  = stream[slot][8];
           fe_q     = stream[slot][7:4];
           fe_i     = stream[slot][3:0];
+          sample_last = stream[slot][9] ? 10 : 11;
           slot     = slot + 1;
         end else begin
           fe_valid = 1'b0;
           fe_sync  = sync_without_valid && sample_phase == 6;
         end
-        sample_phase = (sample_phase == 11) ? 0 : sample_phase + 1;
+        sample_phase = (sample_phase == sample_last) ? 0 : sample_phase + 1;
       end else begin
         fe_valid = 1'b0;
         fe_sync  = 1'b0;
@@ -2260,11 +2266,141 @@ module srch_tb;
     zero_stream = 1'b0;
   endtask
 
+  // ==========================================================================
+  // MBIST cut short
+  // ==========================================================================
+  // clk_core edges after a change of the MBIST request. The controller sees
+  // it at edge 3, behind two synchronizer stages. With the search idle the
+  // start is held from edge 1,034 to START_EDGE: stop, 1,024 settle and four
+  // enable cycles, and three start cycles. A 512-word March C- then runs
+  // 5,120 cycles, and done is recorded at edge DONE_EDGE after the start,
+  // behind the compare and the slices' result registers.
+  localparam int SEEN_EDGE     = 3;
+  localparam int START_EDGE    = 1036;
+  localparam int DONE_EDGE     = 5126;
+  localparam int UPDATE_STEPS  = 11;
+  localparam int REFILL_CYCLES = 540;
+
+  // clk_test edges from a request change at request_time to one that the
+  // controller sees 'target' to 'target + spread' clk_core edges later, with
+  // both changes clear of clk_core edges; -1 if there is none
+  function automatic int update_distance(realtime request_time, realtime rise, realtime period,
+                                         realtime test_period, longint target, int spread);
+    real first;
+    real second;
+    first = (request_time - rise) / period;
+    if (first - $floor(first) < 0.05 || first - $floor(first) > 0.95) return -1;
+    for (int steps = int'($floor((target - 1) * period / test_period));
+         steps * test_period < (target + spread + 2) * period; steps++) begin
+      second = first + steps * test_period / period;
+      if (second - $floor(second) > 0.05 && second - $floor(second) < 0.95 &&
+          $floor(second) - $floor(first) >= target && $floor(second) - $floor(first) <= target + spread)
+        return steps;
+    end
+    return -1;
+  endfunction
+
+  // Cuts the test so that the controller sees the request fall at edge 'at'
+  // after the engines' start, or up to 'spread' edges later. An instruction
+  // changes the request on the clk_test edge UPDATE_STEPS after its load
+  // begins, so both loads begin on clk_test edges chosen against clk_core.
+  task automatic mbist_cut(int at, int spread, bit by_reset, bit read_status);
+    realtime     rise;
+    realtime     period;
+    realtime     test_period;
+    longint      target;
+    longint      request_cycle;
+    longint      landed;
+    int          distance;
+    int          tries;
+    logic [63:0] value;
+
+    target = START_EDGE + at - SEEN_EDGE;
+    @(posedge clk_core);
+    rise = $realtime;
+    @(posedge clk_core);
+    period = $realtime - rise;
+    @(posedge clk_test);
+    test_period = $realtime;
+    @(posedge clk_test);
+    test_period = $realtime - test_period;
+    tries = 0;
+    do begin
+      @(posedge clk_test);
+      distance = update_distance($realtime + UPDATE_STEPS * test_period, rise, period, test_period,
+                                 by_reset ? 0 : target, by_reset ? 0 : spread);
+      tries++;
+    end while (distance < 0 && tries < 16);
+    if (distance < 0) begin
+      fail($sformatf("no clk_test edges place a cut at edge %0d", at));
+      return;
+    end
+
+    tap_ir(IR_MBIST);
+    @(posedge clk_test);
+    request_cycle = core_cycle;
+    if (by_reset) begin
+      while (core_cycle < request_cycle + target) core_edge();
+      tap_trst_n = 1'b0;
+      landed = core_cycle - request_cycle;
+      repeat (3) @(negedge clk_test);
+      tap_trst_n = 1'b1;
+      tap_idle(2);
+      if (read_status) tap_ir(IR_MBIST_STAT);
+    end else begin
+      repeat (distance - UPDATE_STEPS) @(posedge clk_test);
+      tap_ir(IR_MBIST_STAT);
+      @(posedge clk_test);
+      landed = core_cycle - request_cycle;
+    end
+    $display("MBIST cut at edge %0d after the start by %s", landed - target + at, by_reset ? "tap_trst_n" : "instruction");
+    if (landed < target || landed > target + spread)
+      fail($sformatf("MBIST cut for edge %0d landed at edge %0d", at, landed - target + at));
+    if (!read_status) return;
+
+    // Done and the fail bits are cleared at the start and recorded at done.
+    // Done reaches the TAP through two clk_test stages.
+    tap_idle(3);
+    tap_dr(21, '0, value);
+    if (value[20:0] !== ((at >= DONE_EDGE) ? 21'h1 : 21'h0))
+      fail($sformatf("MBIST_STAT %06h after a cut at edge %0d", value[20:0], at));
+    while (core_cycle < request_cycle + target + SEEN_EDGE + REFILL_CYCLES) core_edge();
+  endtask
+
+  // Cuts in the first and last address of every element, by tap_trst_n where
+  // an address takes one cycle, and in the cycle that done rises. The last
+  // cut leaves the engines running into a new request. It comes late in the
+  // March, because a start while an engine still reads would carry its last
+  // two reads into the new test's compare and set fail bits.
+  task automatic mbist_cut_cases();
+    mbist_cut(1, 0, 1'b1, 1'b1);
+    mbist_cut(512, 0, 1'b1, 1'b1);
+    mbist_cut(513, 1, 1'b0, 1'b1);
+    mbist_cut(1535, 1, 1'b0, 1'b1);
+    mbist_cut(1537, 1, 1'b0, 1'b1);
+    mbist_cut(2559, 1, 1'b0, 1'b1);
+    mbist_cut(2561, 1, 1'b0, 1'b1);
+    mbist_cut(3583, 1, 1'b0, 1'b1);
+    mbist_cut(3585, 1, 1'b0, 1'b1);
+    mbist_cut(4607, 1, 1'b0, 1'b1);
+    mbist_cut(5120, 0, 1'b1, 1'b1);
+    mbist_cut(DONE_EDGE - 1, 0, 1'b1, 1'b1);
+    mbist_cut(DONE_EDGE, 0, 1'b0, 1'b1);
+    mbist_cut(DONE_EDGE, 0, 1'b1, 1'b1);
+    mbist_cut(4609, 0, 1'b1, 1'b0);
+
+    tap_ir(IR_MBIST);
+    repeat (REFILL_CYCLES + START_EDGE + DONE_EDGE + 500) core_edge();
+    tap_ir(IR_MBIST_STAT);
+    tap_check_mbist_status();
+  endtask
+
   task automatic run_sequence(int number);
     case (number)
       SEQ_AXI_CASES:    axi_response_cases();
       SEQ_RESET_CYCLES: reset_cycle_cases();
       SEQ_BOUNDARY:     boundary_cases();
+      SEQ_MBIST_CUTS:   mbist_cut_cases();
       default: fail($sformatf("unknown sequence %0d", number));
     endcase
     $display("sequence %0d done at slot %0d", number, slot);

@@ -8,11 +8,11 @@ import time
 
 from gate_sim import GateSimError, kit_models, run, verilator_command
 
-BENCH = "tests/mbist/srch_mbist_tb.sv"
+BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "mbist", "srch_mbist_tb.sv")
 BLOCK = "srch_slice"
 
 BUILD_SECONDS = 7200
-RUN_SECONDS   = 1800
+RUN_SECONDS   = 5400
 
 # Macro order of the MBIST_STAT fail field
 TOP_MACROS = [
@@ -38,10 +38,13 @@ PROBES = {
 }
 
 IDENT    = r"(\\\S+|[A-Za-z_][\w$]*)"
-MACRO    = re.compile(rf"^\s*(RM_IHPSG13_1P_(\d+)x(\d+)_\w+)\s+{IDENT}\s*\(", re.M)
-INSTANCE = re.compile(rf"^\s*{BLOCK}\s+{IDENT}\s*\(", re.M)
+MACRO    = re.compile(r"^RM_IHPSG13_1P_(\d+)x(\d+)_\w+$")
+MODULE   = re.compile(rf"^\s*module\s+{IDENT}\s*[(;]", re.M)
+INSTANCE = re.compile(rf"^\s*{IDENT}\s+{IDENT}\s*\(", re.M)
 
 SRAM_LINE   = re.compile(r"^SRAM +(\d+) (PASS|FAIL)  (.+?) +(\d+)x(\d+)  (\d+) writes, (\d+) reads(?:: (.+))?$")
+RULE_LINE   = re.compile(r"^RULE FAIL  SRAM +(\d+) .+$")
+ABORT_LINE  = re.compile(r"^ABORT (PASS|FAIL)  .+$")
 TAP_LINE    = re.compile(r"^TAP (PASS|FAIL)  .+$")
 FIGURE_LINE = re.compile(r"^FIGURE (\w+) (\d+)$")
 VERDICT     = re.compile(r"^MBIST (PASS|FAIL)$")
@@ -64,10 +67,38 @@ def read_module(path, module):
     return text
 
 
-# One macro for each pattern, and no macro left over
-def match_macros(text, patterns, where):
-    macros = [(master, int(words), int(bits), name.lstrip("\\"))
-              for master, words, bits, name in MACRO.findall(text)]
+# Instances of every module, by the module's name
+def read_instances(text):
+    starts = [(m.start(), m.group(1).lstrip("\\")) for m in MODULE.finditer(text)]
+    modules = {}
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        body = text[text.index("\n", start):end]
+        modules[name] = [(master.lstrip("\\"), instance.lstrip("\\"))
+                         for master, instance in INSTANCE.findall(body)]
+    return modules
+
+
+# Macros and blocks below a module, flat or hierarchical, with their instance paths
+def find_instances(modules, module, path=()):
+    macros, blocks = [], []
+    for master, instance in modules.get(module, []):
+        sram = MACRO.match(master)
+        if sram:
+            macros.append((master, int(sram.group(1)), int(sram.group(2)), path + (instance,)))
+        elif master == BLOCK:
+            blocks.append(path + (instance,))
+        elif master in modules and master != module:
+            below = find_instances(modules, master, path + (instance,))
+            macros += below[0]
+            blocks += below[1]
+    return macros, blocks
+
+
+# One macro for each pattern, and no macro left over. A hierarchical path is
+# matched in the flat netlist's form, levels joined by a slash.
+def match_macros(instances, patterns, where):
+    macros = [(master, words, bits, "/".join(path), path) for master, words, bits, path in instances]
     found = []
     for pattern in patterns:
         hits = [m for m in macros if re.search(pattern, m[3])]
@@ -79,8 +110,8 @@ def match_macros(text, patterns, where):
     return found
 
 
-def reference(name):
-    return f"\\{name} " if not re.fullmatch(r"[A-Za-z_][\w$]*", name) else name
+def reference(path):
+    return ".".join(f"\\{name} " if not re.fullmatch(r"[A-Za-z_][\w$]*", name) else name for name in path)
 
 
 def main():
@@ -92,27 +123,26 @@ def main():
             fail(f"missing file {path}")
     os.makedirs(work, exist_ok=True)
 
-    top_text = read_module(top_netlist, "srch_top")
-    slice_text = read_module(slice_netlist, BLOCK)
-    top_macros = match_macros(top_text, [p for n, p in TOP_MACROS], top_netlist)
-    tables = match_macros(slice_text, SLICE_TABLES, slice_netlist)
+    top_macros, top_blocks = find_instances(read_instances(read_module(top_netlist, "srch_top")), "srch_top")
+    slice_macros, _ = find_instances(read_instances(read_module(slice_netlist, BLOCK)), BLOCK)
+    top_macros = match_macros(top_macros, [p for n, p in TOP_MACROS], top_netlist)
+    tables = match_macros(slice_macros, SLICE_TABLES, slice_netlist)
 
     slices = {}
-    for name in INSTANCE.findall(top_text):
-        match = re.search(r"g_slice\[(\d)\]", name)
+    for path in top_blocks:
+        match = re.search(r"g_slice\[(\d)\]", "/".join(path))
         if match:
-            slices[int(match.group(1))] = name.lstrip("\\")
-    if sorted(slices) != [0, 1, 2, 3]:
+            slices[int(match.group(1))] = path
+    if sorted(slices) != [0, 1, 2, 3] or len(top_blocks) != 4:
         fail(f"slice instances {sorted(slices)} in {top_netlist}, 0 to 3 expected")
 
     # Macro i of the fail field: top macros 0 to 3, then table t of slice s at 4 + 4s + t
     macros = []
-    for (label, pattern), (master, words, bits, name) in zip(TOP_MACROS, top_macros):
-        macros.append((label, words, bits, f"dut.{reference(name)}"))
+    for (label, pattern), (master, words, bits, name, path) in zip(TOP_MACROS, top_macros):
+        macros.append((label, words, bits, f"dut.{reference(path)}"))
     for s in range(4):
-        for t, (master, words, bits, name) in enumerate(tables):
-            macros.append((f"slice {s} table {t}", words, bits,
-                           f"dut.{reference(slices[s])}.{reference(name)}"))
+        for t, (master, words, bits, name, path) in enumerate(tables):
+            macros.append((f"slice {s} table {t}", words, bits, f"dut.{reference(slices[s] + path)}"))
 
     # Bench settings
     with open(f"{work}/mbist_macros.svh", "w") as handle:
@@ -144,10 +174,14 @@ def main():
     figures = {}
     verdicts = []
     tap_failed = False
+    rule_errors = {}
+    aborts_failed = 0
     for line in lines:
         if SIMULATOR.match(line):
             continue
         sram = SRAM_LINE.match(line)
+        rule = RULE_LINE.match(line)
+        abort = ABORT_LINE.match(line)
         tap = TAP_LINE.match(line)
         figure = FIGURE_LINE.match(line)
         verdict = VERDICT.match(line)
@@ -156,6 +190,13 @@ def main():
             if index in results:
                 fail(f"SRAM {index} reported twice in {work}/run.log")
             results[index] = (sram.group(2), sram.group(3), sram.group(8))
+            print(line)
+        elif rule:
+            index = int(rule.group(1))
+            rule_errors[index] = rule_errors.get(index, 0) + 1
+            print(line)
+        elif abort:
+            aborts_failed += abort.group(1) == "FAIL"
             print(line)
         elif tap:
             tap_failed |= tap.group(1) == "FAIL"
@@ -175,13 +216,20 @@ def main():
     failing = [f"{i} {results[i][1]}" for i in sorted(results) if results[i][0] != "PASS"]
     if failing:
         fail(f"{len(failing)} of {len(macros)} SRAMs: {', '.join(failing)}")
+    if rule_errors:
+        broken = [f"{i} {results[i][1]} ({rule_errors[i]})" for i in sorted(rule_errors) if i in results]
+        fail(f"A_BIST_EN rule broken {sum(rule_errors.values())} times at {len(rule_errors)} of {len(macros)} SRAMs: "
+             f"{', '.join(broken)}")
+    if aborts_failed:
+        fail(f"{aborts_failed} aborted tests not ended as planned, see {work}/run.log")
     if tap_failed or verdicts[0] != "PASS":
         fail(f"TAP or bench failure, see {work}/run.log")
-    for name in ("entry_cycles", "run_cycles"):
+    for name in ("aborts", "entry_cycles", "run_cycles"):
         if name not in figures:
             fail(f"figure {name} missing from {work}/run.log")
-    print(f"MBIST PASS  {len(macros)} SRAMs done without a fail bit, BIST entry after {figures['entry_cycles']}"
-          f" cycles, March C- in {figures['run_cycles']} cycles, build {build_seconds:.0f} s, run {run_seconds:.0f} s")
+    print(f"MBIST PASS  {len(macros)} SRAMs done without a fail bit after {figures['aborts']} aborted tests,"
+          f" A_BIST_EN rule kept, BIST entry after {figures['entry_cycles']} cycles, March C- in"
+          f" {figures['run_cycles']} cycles, build {build_seconds:.0f} s, run {run_seconds:.0f} s")
 
 
 try:

@@ -17,6 +17,28 @@ module srch_mbist_tb;
   localparam int      RUN_CYCLES   = 8192;
   localparam int      EXIT_CYCLES  = 1024;
 
+  // March cycles count from the first access of the top's 512-word engines,
+  // seven cycles after segment buffer 0 first sees A_BIST_EN high, since the
+  // start is held for three. The slices run one cycle behind. The controller
+  // records done at March cycle 5125.
+  localparam int      MARCH_START  = 7;
+  localparam int      MARCH_LAST   = 5119;
+  localparam int      DONE_CYCLE   = 5125;
+
+  // Core edges from the abort to edge 0, the edge at which the controller
+  // sees the request low. After tap_trst_n the request falls at once and
+  // crosses two synchronizer stages. After clk_test restarts, the new
+  // instruction lowers the request on the fourth rising clk_test edge.
+  localparam int      RESET_LEAD   = 3;
+  localparam int      UPDATE_LEAD  = 11;
+
+  // Aborts at the first and last address of every element and in the cycle
+  // that done rises. Every aborted test is requested again at once.
+  localparam int      ABORTS       = 14;
+  localparam int      ABORT_CYCLE [ABORTS] = '{0, 511, 512, 1535, 1536, 2559, 2560, 3583, 3584, 4607,
+                                               4608, 5119, DONE_CYCLE, DONE_CYCLE};
+  localparam bit      ABORT_RESET [ABORTS] = '{1, 0, 0, 1, 1, 0, 0, 1, 1, 0, 0, 1, 1, 0};
+
   localparam logic [3:0]  IR_IDCODE     = 4'b0001;
   localparam logic [3:0]  IR_MBIST      = 4'b0100;
   localparam logic [3:0]  IR_MBIST_STAT = 4'b0101;
@@ -74,11 +96,29 @@ module srch_mbist_tb;
 
   always @(posedge clk_core) clk_cfg = ~clk_cfg;
 
-  always #(TEST_PERIOD / 2) clk_test = ~clk_test;
+  // clk_test may stop low in any TAP state. The bench stops it in Pause-IR
+  // to place an instruction update in a chosen clk_core cycle.
+  bit test_clock_hold;
 
-  longint core_cycle;
+  initial forever begin
+    #(TEST_PERIOD / 2) clk_test = 1'b1;
+    #(TEST_PERIOD / 2) clk_test = 1'b0;
+    wait (!test_clock_hold);
+  end
 
-  always @(posedge clk_core) core_cycle++;
+  longint  core_cycle;
+  realtime core_edge;
+  realtime core_period = CORE_PERIOD;
+
+  always @(posedge clk_core) begin
+    if (core_cycle > 0) core_period = $realtime - core_edge;
+    core_edge = $realtime;
+    core_cycle++;
+  end
+
+  function automatic longint cycles_between(realtime first, realtime last);
+    return longint'((last - first) / core_period);
+  endfunction
 
   // ==========================================================================
   // Macro monitors
@@ -93,40 +133,112 @@ module srch_mbist_tb;
 
   `include "mbist_probes.svh"
 
+  // Counts and guard errors of the full test that follows the aborts
+  bit     final_test;
   int     writes        [MACROS];
+  int     start_writes;
   int     reads         [MACROS];
   int     enable_rises  [MACROS];
   int     enable_falls  [MACROS];
   int     guard_errors  [MACROS];
+  int     rule_errors   [MACROS];
   longint first_access  [MACROS];
   longint last_access   [MACROS];
 
-  // The macro takes its clock from A_BIST_CLK while A_BIST_EN is high. No
-  // memory enable may be high at the edge before or the edge after a change
-  // of A_BIST_EN, because the macro does not allow an access there.
+  // The macro takes its clock from A_BIST_CLK while A_BIST_EN is high
   for (genvar m = 0; m < MACROS; m++) begin : g_monitor
     wire  macro_clk = probe_bist_en[m] ? probe_bist_clk[m] : probe_clk[m];
     logic enable_last = 1'b0;
-    logic access_last = 1'b0;
-    logic access;
 
     always @(posedge macro_clk) begin
-      access = probe_men[m] | probe_bist_men[m];
-      if (probe_bist_en[m] != enable_last) begin
+      if (final_test && probe_bist_en[m] != enable_last) begin
         if (probe_bist_en[m]) enable_rises[m]++;
         else                  enable_falls[m]++;
-        if (access || access_last) guard_errors[m]++;
       end
-      if (probe_bist_en[m] && probe_bist_men[m] && (probe_bist_wen[m] || probe_bist_ren[m])) begin
+      if (final_test && probe_bist_en[m] && probe_bist_men[m] && (probe_bist_wen[m] || probe_bist_ren[m])) begin
         if (probe_bist_wen[m]) writes[m]++;
         else                   reads[m]++;
         if (first_access[m] == 0) first_access[m] = core_cycle;
         last_access[m] = core_cycle;
       end
       enable_last = probe_bist_en[m];
-      access_last = access;
     end
   end
+
+  // ==========================================================================
+  // A_BIST_EN rule
+  // ==========================================================================
+  function automatic string enable_state(logic men, logic bist_men);
+    if (men && bist_men) return "A_MEN and A_BIST_MEN high";
+    if (men)             return "A_MEN high";
+    if (bist_men)        return "A_BIST_MEN high";
+    return "both enables low";
+  endfunction
+
+  // At an A_CLK edge where A_BIST_EN differs from the edge before, neither
+  // memory enable may be high at either edge. A core reset may cut a test in
+  // any cycle, so no edge in reset is checked or compared with.
+  for (genvar m = 0; m < MACROS; m++) begin : g_rule
+    bit   seen        = 1'b0;
+    logic enable_last;
+    logic men_last;
+    logic bist_men_last;
+
+    always @(posedge probe_clk[m]) begin
+      if (!rst_core_n) begin
+        seen = 1'b0;
+      end else begin
+        if (seen && probe_bist_en[m] != enable_last
+            && (probe_men[m] || probe_bist_men[m] || men_last || bist_men_last)) begin
+          $display("RULE FAIL  SRAM %2d %s  A_BIST_EN %s at %0.3f ns (core cycle %0d), %s at this edge, %s at the edge before",
+                   m, MACRO_NAME[m], probe_bist_en[m] ? "rose" : "fell", $realtime, core_cycle,
+                   enable_state(probe_men[m], probe_bist_men[m]), enable_state(men_last, bist_men_last));
+          rule_errors[m]++;
+          if (final_test) guard_errors[m]++;
+        end
+        seen = 1'b1;
+      end
+      enable_last   = probe_bist_en[m];
+      men_last      = probe_men[m];
+      bist_men_last = probe_bist_men[m];
+    end
+  end
+
+  // ==========================================================================
+  // March position at segment buffer 0
+  // ==========================================================================
+  event    march_enabled;
+  realtime enabled_time;
+  realtime accessed_time;
+  logic    enabled_last = 1'b0;
+
+  always @(posedge probe_clk[0]) begin
+    if (probe_bist_en[0] && !enabled_last) begin
+      enabled_time = $realtime;
+      -> march_enabled;
+    end
+    if (probe_bist_en[0] && probe_bist_men[0]) accessed_time = $realtime;
+    enabled_last = probe_bist_en[0];
+  end
+
+  function automatic string march_point(int cycle);
+    int element;
+    int address;
+    if (cycle < 512) begin
+      element = 0;
+      address = cycle;
+    end else if (cycle < 4608) begin
+      element = 1 + (cycle - 512) / 1024;
+      address = ((cycle - 512) % 1024) / 2;
+      if (element == 3 || element == 4) address = 511 - address;
+    end else if (cycle <= MARCH_LAST) begin
+      element = 5;
+      address = cycle - 4608;
+    end else begin
+      return "done";
+    end
+    return $sformatf("element %0d address %0d", element, address);
+  endfunction
 
   // ==========================================================================
   // TAP master
@@ -166,6 +278,37 @@ module srch_mbist_tb;
     end
   endtask
 
+  // Run-Test/Idle to Pause-IR with clk_test stopped low, Exit2-IR next
+  task automatic tap_ir_pause(input logic [3:0] code);
+    bit         tdo;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    test_clock_hold = 1'b1;
+    @(negedge clk_test);
+    tap_tms = 1'b1;
+    if (captured !== 4'b0001) begin
+      $display("TAP FAIL  instruction register captured %b, expected 0001", captured);
+      failed = 1'b1;
+    end
+  endtask
+
+  // clk_test restarts, and the instruction takes effect on leaving Update-IR
+  task automatic tap_ir_resume();
+    bit tdo;
+    test_clock_hold = 1'b0;
+    @(posedge clk_test);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_dr(input int length, output logic [31:0] value);
     bit tdo;
     value = '0;
@@ -190,6 +333,58 @@ module srch_mbist_tb;
   longint      entry_cycles;
   longint      run_cycles;
   string       reason;
+
+  // The test runs until the bench lowers the request at March cycle CYCLE.
+  // The request then rises again at once.
+  task automatic abort_test(input int index);
+    int          cycle    = ABORT_CYCLE[index];
+    bit          by_reset = ABORT_RESET[index];
+    int          lead     = by_reset ? RESET_LEAD : UPDATE_LEAD;
+    int          expected = cycle > MARCH_LAST ? MARCH_LAST : cycle;
+    bit          aborted  = 1'b1;
+    realtime     anchor;
+    longint      landed;
+    logic [31:0] result;
+    string       outcome  = "";
+    string       how      = by_reset ? "tap_trst_n" : "new instruction";
+
+    if (!by_reset) tap_ir_pause(cycle > MARCH_LAST ? IR_MBIST_STAT : IR_IDCODE);
+
+    // Abort timed from A_BIST_EN at segment buffer 0
+    @(march_enabled);
+    anchor = enabled_time;
+    repeat (MARCH_START + cycle - lead) @(posedge clk_core);
+    @(negedge clk_core);
+    if (by_reset) begin
+      tap_trst_n = 1'b0;
+      repeat (TEST_RESET + 1) @(negedge clk_test);
+      tap_trst_n = 1'b1;
+      tap_idle(3);
+    end else begin
+      tap_ir_resume();
+    end
+
+    // An abort in the cycle that done rises keeps the result. Done takes two
+    // clk_test edges to reach the TAP.
+    if (cycle > MARCH_LAST) begin
+      if (by_reset) tap_ir(IR_MBIST_STAT);
+      else          tap_idle(2);
+      tap_dr(21, result);
+      outcome = $sformatf(", MBIST_STAT %06h", result[20:0]);
+      if (result[20:0] !== 21'd1) aborted = 1'b0;
+    end
+
+    // Next request, the last one for the full test
+    if (index == ABORTS - 1) final_test = 1'b1;
+    tap_ir(IR_MBIST);
+    if (index == ABORTS - 1) request_cycle = core_cycle;
+
+    landed = cycles_between(anchor, accessed_time) - MARCH_START;
+    if (landed != expected) aborted = 1'b0;
+    $display("ABORT %s  %s at March cycle %0d (%s), last access of segment buffer 0 at March cycle %0d%s",
+             aborted ? "PASS" : "FAIL", how, cycle, march_point(cycle), landed, outcome);
+    if (!aborted) failed = 1'b1;
+  endtask
 
   initial begin
     // Resets start high, so every synchronizer sees a falling edge
@@ -230,9 +425,10 @@ module srch_mbist_tb;
       failed = 1'b1;
     end
 
-    // The request holds while MBIST is the current instruction
+    // The request holds while MBIST is the current instruction. The request
+    // after the last abort runs the full test.
     tap_ir(IR_MBIST);
-    request_cycle = core_cycle;
+    for (int i = 0; i < ABORTS; i++) abort_test(i);
     repeat (RUN_CYCLES) @(posedge clk_core);
 
     // A new instruction ends the test, and the result is kept
@@ -259,8 +455,13 @@ module srch_mbist_tb;
       end else if (status[1 + m] !== 1'b0) begin
         reason = {reason, ", fail bit set"};
       end
-      if (writes[m] != 5 * WORDS[m] || reads[m] != 5 * WORDS[m]) begin
-        reason = {reason, $sformatf(", March C- needs %0d writes and %0d reads", 5 * WORDS[m], 5 * WORDS[m])};
+      // The start is held for three cycles, and an engine that the run
+      // signal does not gate (all but the first three macros) writes word 0
+      // in each, two writes more than its March
+      start_writes = (m < 3) ? 0 : 2;
+      if (writes[m] != 5 * WORDS[m] + start_writes || reads[m] != 5 * WORDS[m]) begin
+        reason = {reason, $sformatf(", March C- with the held start needs %0d writes and %0d reads",
+                                    5 * WORDS[m] + start_writes, 5 * WORDS[m])};
       end
       if (enable_rises[m] != 1 || enable_falls[m] != 1) begin
         reason = {reason, $sformatf(", A_BIST_EN rose %0d and fell %0d times", enable_rises[m], enable_falls[m])};
@@ -268,6 +469,7 @@ module srch_mbist_tb;
       if (guard_errors[m] != 0) begin
         reason = {reason, $sformatf(", %0d accesses next to an A_BIST_EN change", guard_errors[m])};
       end
+      if (rule_errors[m] != 0) failed = 1'b1;
 
       if (reason == "") begin
         $display("SRAM %2d PASS  %-18s %0dx%0d  %0d writes, %0d reads",
@@ -284,6 +486,7 @@ module srch_mbist_tb;
       end
     end
 
+    $display("FIGURE aborts %0d", ABORTS);
     $display("FIGURE entry_cycles %0d", entry_cycles);
     $display("FIGURE run_cycles %0d", run_cycles);
     if (failed) begin

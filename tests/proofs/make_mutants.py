@@ -47,6 +47,15 @@ def result_north_first():
     return {"srch_result_port_mutant.sv": text}
 
 
+def input_clash_blind():
+    """Mutant 20: '~write_clash' stuck at 1 in the segment's valid flag."""
+    text = (RTL / "srch_input.sv").read_text()
+    text = rename(text, "srch_input", "srch_input_mutant")
+    text = edit(text, "seg_valid <= writes_on & ~hold_writes & ~write_clash;",
+                "seg_valid <= writes_on & ~hold_writes & 1'b1;")
+    return {"srch_input_mutant.sv": text}
+
+
 def tracker_checked():
     """The tracker with the claim under mutant 19 written into it."""
     text = (RTL / "srch_tracker.sv").read_text()
@@ -86,6 +95,7 @@ MUTANTS = {
     "sync_never_reset": sync_never_reset,
     "shadow_no_inserted_zero": shadow_no_inserted_zero,
     "result_north_first": result_north_first,
+    "input_clash_blind": input_clash_blind,
     "tracker_checked": tracker_checked,
     "tracker_stubs": tracker_stubs,
 }

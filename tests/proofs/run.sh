@@ -15,14 +15,15 @@ cp "$ROOT"/rtl/*.sv "$ROOT"/tests/models/sg13g2_slgcp_1.v "$ROOT"/tests/proofs/*
    "$ROOT"/tests/proofs/*.sby "$SRC"/
 
 # Mutated modules and the PN table, from the sources
-for mutant in sync_never_reset shadow_no_inserted_zero result_north_first tracker_checked tracker_stubs; do
+for mutant in sync_never_reset shadow_no_inserted_zero result_north_first input_clash_blind tracker_checked \
+              tracker_stubs; do
   python3 "$ROOT/tests/proofs/make_mutants.py" "$mutant" "$SRC" || exit 1
 done
 python3 "$ROOT/tests/proofs/pn_table.py" "$SRC/pn_table.svh" || exit 1
 
 status=0
 cd "$SRC" || exit 1
-for proof in config advance order lockstep result tracker datapath; do
+for proof in config advance order lockstep result input tracker datapath; do
   if timeout 3600 sby -f "$proof.sby" > "$OUT/$proof.log" 2>&1; then
     echo "PASS  $proof"
   else
