@@ -53,21 +53,28 @@ func, capture and mbist and clk_shift (40 ns) in shift.
 Each mode holds the test controls by case analysis. The following table gives
 the values at the top.
 
-=========  =========  =======  ============  ===========
-Mode       scan_mode  scan_en  shift select  BIST enable
-=========  =========  =======  ============  ===========
-func       0          free     0             0
-shift      1          1        1             0
-capture    1          0        0             0
-mbist      0          free     0             1
-=========  =========  =======  ============  ===========
+=========  =========  =======  ============
+Mode       scan_mode  scan_en  shift select
+=========  =========  =======  ============
+func       0          free     0
+shift      1          1        1
+capture    1          0        0
+mbist      0          free     0
+=========  =========  =======  ============
 
 The shift select is held at the output of ``u_test/u_shift_sel_buf``. It
 drives every clock mux select, every scan enable and every clock gate's test
-enable, so one constant sets the whole clock structure of a mode. The BIST
-enable is held at the output of ``u_test/u_bist_en_buf``, which drives the
-SRAMs' A_BIST_EN and the slices' bi_enable. The slice holds scan_mode,
-scan_en and bi_enable at its ports with the same values.
+enable, so one constant sets the whole clock structure of a mode. The slice
+holds scan_mode and scan_en at its ports with the same values.
+
+The BIST enable is not held in any mode. It is the clk_core register
+``bist_en`` of the MBIST controller, which the TAP's MBIST instruction sets and
+clears while the block runs, and the exit sequence of specification, Section
+6.3 relies on its arriving within the cycle. Its paths through
+``u_test/u_bist_en_buf`` to the SRAMs' A_BIST_EN, the Hadamard buffer and each
+slice's ``bi_enable`` register are therefore timed as ordinary clk_core paths
+in func and mbist, and in shift and capture as the scan register it is there.
+func and mbist thus time the same paths.
 
 The constraints name these kit cells, whose instance names are fixed in the
 RTL. A ``?`` in each pattern stands for the hierarchy separator, which is a
@@ -79,7 +86,6 @@ Pin                                         Use
 ==========================================  ==================================
 u_test/g_phase[p].u_phase_buf/u_cell/X      source of clk_shift<p>
 u_test/u_shift_sel_buf/u_cell/X             shift select, case analysis
-u_test/u_bist_en_buf/u_cell/X               BIST enable, case analysis
 ==========================================  ==================================
 
 4. Ports
@@ -109,8 +115,9 @@ counts from the falling edge. scan_mode is a strap and is never timed.
 
 Every slice port is registered on both sides of the edge. The top's half takes
 60% of the period and the slice's 40%, which is 5.09 ns outside in func,
-capture and mbist and 24 ns in shift. rst_n is a register of the top outside
-scan mode and is timed like data there.
+capture and mbist and 24 ns in shift. bi_enable is budgeted like the other
+inputs in every mode. rst_n is a register of the top outside scan mode and is
+timed like data there.
 
 5. Exceptions
 =============

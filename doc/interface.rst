@@ -83,7 +83,7 @@ rs_valid           out    1    result beat valid
 rs_offset          out    7    offset within the slice
 rs_bin             out    4    bin
 rs_energy          out    28   final energy
-bi_enable          in     1    BIST enable, static in a test
+bi_enable          in     1    BIST enable, from the top's clk_core register
 bi_start           in     1    start all engines, one cycle
 bi_done            out    1    both engines done
 bi_fail            out    4    fail bit per table

@@ -74,8 +74,8 @@ reason = "scan flops and chain stitching are added after synthesis"
 # =============================================================================
 [[crossing]]
 scheme = "static"
-from   = ["scan_mode", "scan_en", "bi_enable"]
-reason = "test straps from the top, each held for the whole of a mode: scan mode, the shift select and the BIST enable"
+from   = ["scan_mode", "scan_en"]
+reason = "test straps from the top, each held for the whole of a mode: scan mode and the shift select"
 
 [[crossing]]
 scheme = "other"

@@ -66,7 +66,6 @@ if { $level == "srch_top" } {
 unset_case_analysis [get_ports scan_mode]
 if { $level == "srch_top" } {
   unset_case_analysis [get_pins $shift_select_pin]
-  unset_case_analysis [get_pins $bist_enable_pin]
   # no path through the shift select in this session, as in top_route.tcl
   set_false_path -through [get_pins $shift_select_pin]
 } else {

@@ -141,10 +141,9 @@ set_routing_estimates
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 file mkdir $build_dir/reports
 
-# as in eco.tcl: the scan, shift and BIST paths are repaired too
+# as in eco.tcl: the scan and shift paths are repaired too
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_pins $shift_select_pin]
-unset_case_analysis [get_pins $bist_enable_pin]
 set_false_path -through [get_pins $shift_select_pin]
 
 # Setup repair swaps no pins here. This view reads every net from the

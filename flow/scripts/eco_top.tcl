@@ -274,7 +274,7 @@ proc eco_split_fanout { } {
 # phase clocks reach every register through the clock muxes, and their
 # arrivals are the latest ones.
 proc eco_func_case { on } {
-  set pins [list [get_ports scan_mode] [get_pins $::shift_select_pin] [get_pins $::bist_enable_pin]]
+  set pins [list [get_ports scan_mode] [get_pins $::shift_select_pin]]
   foreach pin $pins {
     if { $on } {
       set_case_analysis 0 $pin

@@ -26,11 +26,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # =============================================================================
 # Port buffers and test straps
 # =============================================================================
-# scan_en, scan_mode and bi_enable are held by case analysis in every mode,
-# so buffer_ports and repair_design would pass them by, and scan_en would
-# reach all scan flops unbuffered. The case is lifted for these two steps;
+# scan_en and scan_mode are held by case analysis in every mode, so
+# buffer_ports and repair_design would pass them by, and scan_en would reach
+# all scan flops unbuffered. The case is lifted for these two steps;
 # the SDC is read again after the tree.
-unset_case_analysis [get_ports {scan_en scan_mode bi_enable}]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 estimate_parasitics -placement
 repair_design

@@ -194,10 +194,6 @@ report_corners
 # capture and shift paths are repaired too.
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_pins $shift_select_pin]
-# The BIST enable is left free too, so that the paths that only the mbist
-# mode times are repaired as well (run r15a missed hold there by 0.479 ns,
-# on the Hadamard buffer's BIST address).
-unset_case_analysis [get_pins $bist_enable_pin]
 # The shift select changes only while clk_core and clk_cfg are stopped
 # (specification, section 6.1), so it is no path here, as in the route
 # stage, where timed to every scan enable it read -2.8 ns of hold at

@@ -199,7 +199,6 @@ if { $route_stage == "global" } {
   # scan_mode and the shift select are left free, as in the clock tree stage.
   unset_case_analysis [get_ports scan_mode]
   unset_case_analysis [get_pins $shift_select_pin]
-  unset_case_analysis [get_pins $bist_enable_pin]
   # Left free, the shift select is timed from its clk_test register to every
   # scan enable, against clk_core and clk_cfg (hold -2.8 ns at 22,000 pins in
   # run r14). It changes only while those clocks are stopped (specification,

@@ -13,7 +13,6 @@ source $sdc_dir/srch_slice_clocks.sdc
 # Capture on clk_core with the reset bypass on.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bi_enable]
 
 source $sdc_dir/srch_slice_ports.sdc
 source $sdc_dir/srch_slice_exceptions.sdc

@@ -10,10 +10,9 @@ source $sdc_dir/srch_slice_clocks.sdc
 # =============================================================================
 # Mode
 # =============================================================================
-# Functional operation, scan and BIST enables low.
+# Functional operation, scan enables low
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports bi_enable]
 
 source $sdc_dir/srch_slice_ports.sdc
 source $sdc_dir/srch_slice_exceptions.sdc

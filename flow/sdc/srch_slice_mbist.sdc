@@ -10,10 +10,11 @@ source $sdc_dir/srch_slice_clocks.sdc
 # =============================================================================
 # Mode
 # =============================================================================
-# Tables switched to their BIST ports for the whole test.
+# Scan enables low, as in func. bi_enable is not held here: the top's BIST
+# enable register is set and cleared while the slice runs, so it is timed as
+# data like every other input.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_ports bi_enable]
 
 source $sdc_dir/srch_slice_ports.sdc
 source $sdc_dir/srch_slice_exceptions.sdc

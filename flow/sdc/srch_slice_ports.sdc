@@ -9,7 +9,7 @@ source /opt/signoff/sdc.tcl
 set outside [expr {0.6 * $slice_period}]
 set inside  [expr {0.4 * $slice_period}]
 
-set slice_inputs [get_ports {bc_* ld_* cf_* bi_start scan_in[*]}]
+set slice_inputs [get_ports {bc_* ld_* cf_* bi_start bi_enable scan_in[*]}]
 set slice_outputs [all_outputs]
 
 # =============================================================================

@@ -12,7 +12,6 @@ set phase_pins {
   {u_test?g_phase[3].u_phase_buf?u_cell/X}
 }
 set shift_select_pin {u_test?u_shift_sel_buf?u_cell/X}
-set bist_enable_pin  {u_test?u_bist_en_buf?u_cell/X}
 
 set core_period  8.477
 set cfg_period   16.954

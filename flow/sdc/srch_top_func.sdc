@@ -10,10 +10,9 @@ source $sdc_dir/srch_top_clocks.sdc
 # =============================================================================
 # Mode
 # =============================================================================
-# Functional clocks through every clock mux, BIST enable low.
+# Functional clocks through every clock mux
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_pins $shift_select_pin]
-set_case_analysis 0 [get_pins $bist_enable_pin]
 
 source $sdc_dir/srch_top_ports.sdc
 source $sdc_dir/srch_top_exceptions.sdc
