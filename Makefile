@@ -215,40 +215,29 @@ pictures: $(SLICE)/groute.odb $(TOP)/placed.odb
 	cp $(SLICE)/reports/srch_slice_placed.png $(SLICE)/reports/slice_congestion.png \
 	   $(SLICE)/reports/channel_congestion.png $(TOP)/reports/srch_top_placed.png $(IMAGES)/
 
-# layouts as streamed, drawn by KLayout, and the top's congestion at its
-# route; the ECO top (eco.mk) is the one that ships
-layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds $(BUILD)/srch_top_eco/final.gds
+# layouts as streamed, drawn by KLayout, and the top's congestion at its route
+layout-pictures: $(SLICE)/final.gds $(TOP)/final.gds
 	@mkdir -p $(IMAGES)
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SLICE)/final.gds $(IMAGES)/srch_slice_layout.png 560
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP)/final.gds $(IMAGES)/srch_top_layout.png 560
-	$(PYTHON_EXE) flow/scripts/gds_picture.py $(BUILD)/srch_top_eco/final.gds $(IMAGES)/srch_top_eco_layout.png 560
 	cp $(TOP)/reports/top_congestion.png $(IMAGES)/srch_top_congestion.png
 
 # =============================================================================
 # Checks
 # =============================================================================
-# Both levels side by side, each with its own output folder. The release's
-# top keeps its frozen RTL and bench, so coverage and mutants run on the
-# ECO's patched copy in its place.
+# Both levels side by side, each with its own output folder. The top's
+# mutants are the longest part, so that run gets 8 cores.
 SIGNOFF_EARLY := lock,design,bench,coverage,mutants
-SIGNOFF_BASE  := lock,design,bench
-SIGNOFF_ECO   := design,bench,coverage,mutants
-# The ECO top's mutants are the longest part (1,674 s on 4 cores), so that
-# run gets 8 cores; the base top's, whose bench alone runs, gets 2.
-CI_ECO_CORES  ?= 8
-CI_BASE_CORES ?= 2
+CI_TOP_CORES  ?= 8
 
-signoff-bench: eco-src | $(BUILD)/.exists
+signoff-bench: | $(BUILD)/.exists
 	@$(SIGNOFF) run signoff/srch_slice.toml -j $(NUM_CORES) --only $(SIGNOFF_EARLY) \
 	    --out $(BUILD)/signoff/ci_srch_slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(SIGNOFF) run signoff/srch_top.toml -j $(CI_BASE_CORES) --only $(SIGNOFF_BASE) \
-	    --out $(BUILD)/signoff/ci_srch_top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/srch_top_eco.toml -j $(CI_ECO_CORES) --only $(SIGNOFF_ECO) \
-	    --out $(BUILD)/signoff/ci_srch_top_eco > $(BUILD)/signoff_top_eco.log 2>&1; eco=$$?; \
+	$(SIGNOFF) run signoff/srch_top.toml -j $(CI_TOP_CORES) --only $(SIGNOFF_EARLY) \
+	    --out $(BUILD)/signoff/ci_srch_top > $(BUILD)/signoff_top.log 2>&1; top=$$?; \
 	wait $$slice; slice=$$?; \
-	wait $$top; top=$$?; \
-	cat $(BUILD)/signoff_slice.log $(BUILD)/signoff_top.log $(BUILD)/signoff_top_eco.log; \
-	test $$slice -eq 0 && test $$top -eq 0 && test $$eco -eq 0
+	cat $(BUILD)/signoff_slice.log $(BUILD)/signoff_top.log; \
+	test $$slice -eq 0 && test $$top -eq 0
 
 early: $(SLICE)/placed.odb $(TOP)/synth.v
 	$(SIGNOFF) run signoff/srch_slice.toml --early $(SLICE)/placed.odb
@@ -302,5 +291,3 @@ FORCE:
 # memory BIST on the gate-level netlists
 -include tests/mbist.mk
 
-# functional ECO on release 1.1's top
--include flow/eco.mk

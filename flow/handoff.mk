@@ -7,8 +7,7 @@
 HANDOFF        ?= $(BUILD)/handoff
 HANDOFF_WORK   ?= $(HANDOFF)_work
 HANDOFF_SLICE  ?= $(SLICE)
-# the top that ships is the functional ECO's (eco.mk)
-HANDOFF_TOP    ?= $(ECO)
+HANDOFF_TOP    ?= $(TOP)
 HANDOFF_MODES  := func shift capture mbist
 SLICE_OUT      := $(HANDOFF)/srch_slice
 TOP_OUT        := $(HANDOFF)/srch_top
@@ -20,7 +19,7 @@ TOP_LEVEL      := LEVEL=srch_top BUILD_DIR=$(HANDOFF_TOP) SETTINGS="flow/srch_to
 
 # Views are made from the final databases as they stand, and never rebuild
 # them: the hand-off carries what sign-off saw. make signoff, or slice-gds,
-# slice-views and eco-gds, bring the databases up to date first. Each view
+# slice-views and top-gds, bring the databases up to date first. Each view
 # has a stamp over the content of its inputs.
 .PRECIOUS: $(HANDOFF_WORK)/%.stamp
 
@@ -145,12 +144,12 @@ HANDOFF_VIEWS := \
     srch_slice/srch_slice_power.v=handoff:handoff_layout.tcl \
     $(foreach c,$(CORNERS),srch_slice/srch_slice_$(c).spef=slice-final:finish.tcl,handoff_spef.py) \
     $(foreach m,$(HANDOFF_MODES),srch_slice/srch_slice_$(m).sdc=handoff:handoff_sdc.tcl) \
-    srch_top/srch_top.gds=eco-gds:stream_gds.py \
+    srch_top/srch_top.gds=top-gds:stream_gds.py \
     srch_top/srch_top.lef=handoff:handoff_layout.tcl \
     $(foreach c,$(CORNERS),srch_top/srch_top_$(c).lib=handoff:handoff_timing_view.tcl) \
     srch_top/srch_top.v=handoff:handoff_layout.tcl \
     srch_top/srch_top_power.v=handoff:handoff_layout.tcl \
-    $(foreach c,$(CORNERS),srch_top/srch_top_$(c).spef=eco-final:finish.tcl,handoff_spef.py) \
+    $(foreach c,$(CORNERS),srch_top/srch_top_$(c).spef=top-final:finish.tcl,handoff_spef.py) \
     $(foreach m,$(HANDOFF_MODES),srch_top/srch_top_$(m).sdc=handoff:handoff_sdc.tcl)
 
 handoff: $(addprefix $(HANDOFF)/,$(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst =, ,$(view)))))
@@ -162,7 +161,7 @@ handoff: $(addprefix $(HANDOFF)/,$(foreach view,$(HANDOFF_VIEWS),$(firstword $(s
 # Pins from the final top, insertion delay on sign-off's export of it with
 # sign-off's parasitics, port slack from sign-off's timing runs and budgets
 # from the hand-off SDC. doc/integration.rst carries the result.
-HANDOFF_SIGNOFF := $(BUILD)/signoff/srch_top_eco
+HANDOFF_SIGNOFF := $(BUILD)/signoff/srch_top
 LATENCY_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
 handoff-tables: handoff

@@ -23,7 +23,7 @@ CHECK_OPENROAD      := openroad -no_init -threads 1 -exit
 export HOLD_AREA_LIMIT_PCT SKEW_LIMIT CROSS_SKEW_LIMIT
 
 .PHONY: checks check-faults-final check-scan check-scan-top check-xprop check-size check-holdbuf check-holdbuf-top \
-        check-skew check-skew-top check-faults
+        check-skew check-skew-top check-faults check-proofs
 
 checks: check-size check-xprop check-scan check-holdbuf check-skew
 
@@ -55,6 +55,10 @@ check-skew: | $(BUILD)/.exists
 # the slice's own latency comes from check-skew
 check-skew-top: check-skew
 	CHECK_SPEF=$(TREE_TOP_SPEF) $(PYTHON) flow/scripts/check_skew.py srch_top $(TREE_TOP_DB) $(TREE_SLICE_LIB)
+
+# the top's surviving mutants, each proved to change no output
+check-proofs: | $(BUILD)/.exists
+	bash tests/proofs/run.sh $(abspath $(CHECKS))/proofs
 
 # =============================================================================
 # Bad inputs
