@@ -130,13 +130,19 @@ Offset    Name         Access  Fields (reset value 0 unless given)
 0x018     LOCK         RW      22:0 lock threshold
 0x01C     COMMIT       RW1S    0 pending, set by writing 1, cleared by a load
 0x020+4f  FINGERf      RW      17:0 position P, 31 enable (f = 0 to 7)
-0x100     STATUS       RO, C   0 synced, 1 table ready, 2 sweep active, 3 MBIST
-                               active, 10:8 dwell number mod 8
+0x100     STATUS       RO, C   0 synced, 1 table ready (low from the MBIST stop
+                               until the refill after the exit ends), 2 sweep
+                               active (from the decision to sweep a segment
+                               until its last pass ends), 3 MBIST active (until
+                               edge 4 of the exit, specification, Section 6.3),
+                               10:8 number of the last dwell begun, mod 8
 0x104     IO           RO, C   17:0 Io of the last segment
 0x108     DROPS        RO, C   31:0 reports dropped, saturating
 0x10C     GAIN         RO, C   5:0 AGC gain (reset 32)
 0x110     OVERRUN      RO, C   15:0 segments not searched, saturating
-0x120+4f  FPOSf        RO, C   17:0 finger position P, 31 locked (f = 0 to 7)
+0x120+4f  FPOSf        RO, C   17:0 finger position P, set by a load that
+                               restarts the finger and moved by its loop, 31
+                               locked (f = 0 to 7)
 ========  ===========  ======  =====================================================
 
 C marks a core-backed register. Unused bits read 0.
@@ -151,8 +157,8 @@ Access                                                     Response  Effect
 =========================================================  ========  ===========
 write to an RW register, COMMIT clear, wstrb 0xF           OKAY      written
 write to an RW register while COMMIT is set                SLVERR    ignored
-write to COMMIT with bit 0 set                             OKAY      sets COMMIT
-write to COMMIT with bit 0 clear                           OKAY      none
+write to COMMIT with bit 0 set, wstrb 0xF                  OKAY      sets COMMIT
+write to COMMIT with bit 0 clear, wstrb 0xF                OKAY      none
 write with wstrb other than 0xF                            SLVERR    ignored
 write to an RO, unmapped or unaligned address              SLVERR    ignored
 read of a mapped register                                  OKAY      value

@@ -43,7 +43,9 @@ Hypotheses per slice           2,048           128 offsets x 16 bins
 ---------------
 
 The front end delivers one 4-bit I and one 4-bit Q sample (two's complement,
--8 to 7) at eight times the chip rate, qualified by ``fe_valid``. ``fe_sync``
+-8 to 7) at eight times the chip rate, qualified by ``fe_valid``.
+``fe_valid`` may come faster than 8x, up to once a cycle, and may pause. The
+tracker's figures need 8x. ``fe_sync``
 with ``fe_valid`` marks the first sample of PN index 0 of offset 0 (the start
 of a 26.67 ms PN period). The input stage counts samples in three fields:
 sub-chip phase (0 to 7), chip in segment (0 to 511) and segment in PN period
@@ -63,10 +65,12 @@ its buffer is not written at all. It is not searched either, and OVERRUN
 counts it too. The dwell in progress is abandoned, because a dwell uses
 consecutive segments, unless the running sweep is on the dwell's last
 segment. That dwell's reports are then sent as usual, from its own segments
-alone. DROPS does not count the reports of an abandoned dwell, and its
-dwell number is not used again. The next segment that ends while no sweep is
-running starts a new dwell. A sweep that is stopping after a realigning
-``fe_sync`` does not hold its buffer.
+alone. An abandoned dwell sends no further report. Reports dropped before the
+abandon stay counted in DROPS. A dwell takes its number when the sweep of its
+first segment starts, and the number of an abandoned dwell is not used again.
+A dwell abandoned before that leaves its number to the next. The next segment
+that ends while no sweep is running starts a new dwell. A sweep that is
+stopping after a realigning ``fe_sync`` does not hold its buffer.
 
 The decimator keeps two of the eight samples of each chip, at sub-chip phases
 ``dec_phase`` (even sample) and ``dec_phase + 4`` (odd sample). A new
@@ -81,6 +85,8 @@ unsigned 18-bit figure. While ``agc_en`` is set, the AGC updates the 6-bit
 gain word once per segment. The gain decrements (not below 0) when Io exceeds
 ``agc_target + agc_target / 8`` and increments (not above 63) when Io is below
 ``agc_target - agc_target / 8``, with integer division. The gain resets to 32.
+Io and the AGC cover every segment received after the first ``fe_sync``,
+including one that is not written or searched.
 
 2.2 Segment buffer word
 -----------------------
@@ -213,19 +219,24 @@ Section 2.5.
 
 A finger that is enabled (by a configuration load, Section 4.3) reads the PN
 table entry k = (floor(n_now / 64) + 2) mod 512, with
-n_now = floor(((M - P - 4) mod 2^18) / 8), and starts at index 64k. It
+n_now = floor(((M - P - 4) mod 2^18) / 8), and starts at index 64k. n_now is
+taken from the newest sample at the start of the slot in which the finger
+issues its PN table read. It
 processes every chip from there on exactly once, and at most two in one
 service when it has fallen a chip behind. A finger whose oldest needed sample
 is 31 samples old is restarted the same way, keeping its tracked position. A
-finger runs only while it and ``track_en`` are set, so a load that sets
-``track_en`` restarts every enabled finger, and so does a ``fe_sync`` realign
-or the end of an MBIST stop.
+finger runs only while it and ``track_en`` are set. A load that turns
+``track_en`` on restarts every enabled finger. A load that leaves a finger's
+enable, its position and ``track_en`` as they were does not restart it. A
+realign or the end of an MBIST stop restarts every enabled finger at its
+tracked position.
 
 EV-DO half-slots are 1,024 chips, aligned to the finger's own PN index. With
 pos = n mod 1024, chips are data for pos < 400 or pos >= 624, MAC for 400 to
 463 (first burst) and 560 to 623 (second burst), and pilot for 464 to 559.
 Reports cover whole half-slots, the first being the first half-slot that the
-finger processes from its pos 0. At the end of each half-slot (pos 1023) the
+finger processes from its pos 0. A partial first half-slot updates neither the
+figures, the loop nor the lock. At the end of each half-slot (pos 1023) the
 finger's figures and loop are updated as follows:
 
 - Pilot energies E_on, E_early and E_late are (sum yI)^2 + (sum yQ)^2 over
@@ -289,9 +300,14 @@ the domains are synchronous and are timed as such.
 The core never reads the registers directly. It keeps a shadow copy of every
 configuration register, loaded in one cycle from all registers at once. The
 host writes the settings and then sets COMMIT. A load happens at the next
-dwell boundary (the start of the first pass of a dwell), or at once while the
-search is stopped, provided COMMIT is set and the clk_cfg domain is not in
-reset. The load clears COMMIT. While COMMIT is set, writes to the other
+dwell boundary (the end of the segment that starts a dwell, before its sweep
+is decided), or at once while the search is stopped, provided COMMIT is set
+and the clk_cfg domain is not in reset. The search is stopped while
+``search_en`` is clear, while MBIST is active, and from a core reset or an
+abandoned dwell until the next segment ends. A load at a dwell boundary that
+clears ``search_en`` starts no dwell. While ``fe_valid`` pauses, a load that
+waits for a dwell boundary waits until a segment ends. The load clears
+COMMIT. While COMMIT is set, writes to the other
 configuration registers are ignored and answered SLVERR. Every dwell
 therefore uses one complete set of settings.
 
@@ -349,7 +365,12 @@ freezes its shadows within three clk_core edges, well before the registers
 clear. The clk_cfg side learns of a core reset through a synchronizer within
 two clk_cfg edges, and from then on answers reads of core-backed registers
 with zero and SLVERR. Core-backed values clear only on the sixth clk_core edge
-of the reset, after that flag is in effect.
+of the reset, after that flag is in effect. Reads of core-backed registers are
+answered OKAY again from the third clk_cfg edge after ``rst_core_n`` rises.
+
+``tap_trst_n`` must be asserted at every power-up, whether or not clk_test
+runs, because only it clears the phase generator and the TAP, which select
+the functional clocks and request MBIST.
 
 While a domain is in reset its ports accept no transfer. AWREADY, WREADY and
 ARREADY are low in a clk_cfg reset, and in a core reset ``rpt_valid`` is low
@@ -458,10 +479,6 @@ Edge  Segment buffers and PN table        Hadamard buffer                  Slice
 5     PN table fill starts                (tracker stopped until the       (no pass before the
                                           first dwell)                     first dwell)
 ====  ==================================  ===============================  ===============================
-
-Release 1.1 lowered the BIST enable at edge 0 and had no run signal, so the
-segment buffers and the PN table were accessed around the change when a test
-ended before done (design review, RR-1).
 
 7. Floorplan
 ============
