@@ -32,6 +32,7 @@ module srch_sequencer (
   output logic [17:0]          io_ref,
   output logic                 table_ready,
   output logic                 sweep_active,
+  output logic                 sweep_discard,
   output logic [15:0]          overrun_count,
   input  logic                 write_lost,
   output logic                 read_busy,
@@ -163,7 +164,8 @@ module srch_sequencer (
   assign abandon  = resync | mbist_stop | (decide & ~start_ok) | (overrun & in_dwell);
 
   // The shadows may load at the end of the boundary cycle, so the decision
-  // waits one more cycle.
+  // waits one more cycle. A resync between the take and the decision has
+  // already abandoned the dwell, so no decision follows it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seg_take       <= 1'b0;
@@ -172,7 +174,7 @@ module srch_sequencer (
       segment        <= '0;
     end else begin
       seg_take       <= take;
-      decide         <= seg_take;
+      decide         <= seg_take & ~resync;
       dwell_boundary <= take & ~in_dwell;
       if (take) begin
         segment <= seg_index;
@@ -218,15 +220,22 @@ module srch_sequencer (
   // Dwell context of the sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      io_ref       <= '0;
-      dwell_number <= '0;
-      next_dwell   <= '0;
+      io_ref     <= '0;
+      next_dwell <= '0;
     end else if (accept) begin
       io_ref <= io_last;
       if (dwell_first && coh_first) begin
-        dwell_number <= next_dwell;
-        next_dwell   <= next_dwell + 3'd1;
+        next_dwell <= next_dwell + 3'd1;
       end
+    end
+  end
+
+  // The dwell number is also status, so it clears with status_clear
+  always_ff @(posedge clk) begin
+    if (status_clear) begin
+      dwell_number <= '0;
+    end else if (accept && dwell_first && coh_first) begin
+      dwell_number <= next_dwell;
     end
   end
 
@@ -273,20 +282,24 @@ module srch_sequencer (
     end
   end
 
-  // A resync stops the sweep at the next pass boundary, like MBIST
+  // A resync or MBIST stops the sweep at the next pass boundary. The flag
+  // stays set after the sweep until the next segment is taken, because the
+  // results of the last two passes are still on their way to the peak search
+  // for a few hundred cycles and must be discarded with the dwell.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_halt <= 1'b0;
       reading    <= 1'b0;
       word_zero  <= 1'b0;
     end else begin
-      sweep_halt <= sweep_busy & (sweep_halt | resync);
+      sweep_halt <= (sweep_halt | (sweep_busy & (resync | mbist_stop))) & ~take;
       reading    <= pass_start | (reading & (cycle_count[8:0] != 9'd511));
       word_zero  <= pass_start;
     end
   end
 
-  assign sweep_active = sweep_busy;
+  assign sweep_active  = sweep_busy;
+  assign sweep_discard = sweep_halt | (sweep_busy & resync);
 
   // A halting sweep gives its buffer up to the input stage, as before
   assign read_busy   = sweep_busy & ~sweep_halt;

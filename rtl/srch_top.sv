@@ -151,6 +151,10 @@ module srch_top (
   logic [15:0] overrun_count;
   logic [17:0] finger_track_pos [8];
   logic [7:0]  finger_locked;
+  logic        status_synced;
+  logic        status_table_ready;
+  logic        status_sweep_active;
+  logic        status_mbist_active;
 
   srch_config u_config (
     .clk_cfg          (clk_cfg_group),
@@ -194,10 +198,10 @@ module srch_top (
     .lock_threshold   (lock_threshold),
     .finger_enable    (finger_enable),
     .finger_position  (finger_position),
-    .st_synced        (synced),
-    .st_table_ready   (table_ready),
-    .st_sweep_active  (sweep_active),
-    .st_mbist_active  (mbist_active),
+    .st_synced        (status_synced),
+    .st_table_ready   (status_table_ready),
+    .st_sweep_active  (status_sweep_active),
+    .st_mbist_active  (status_mbist_active),
     .st_dwell_number  (dwell_number),
     .st_io            (io_last),
     .st_drops         (drop_count),
@@ -313,6 +317,7 @@ module srch_top (
   logic        pn_ack;
   logic [29:0] pn_data;
   logic [17:0] io_ref;
+  logic        sweep_discard;
 
   srch_sequencer u_sequencer (
     .clk            (clk_group[1]),
@@ -339,6 +344,7 @@ module srch_top (
     .io_ref         (io_ref),
     .table_ready    (table_ready),
     .sweep_active   (sweep_active),
+    .sweep_discard  (sweep_discard),
     .overrun_count  (overrun_count),
     .write_lost     (write_lost),
     .read_busy      (read_busy),
@@ -368,6 +374,32 @@ module srch_top (
     .bist_done      (bist_done[0]),
     .bist_fail      (bist_fail[2:0])
   );
+
+  // ==========================================================================
+  // STATUS copies
+  // ==========================================================================
+  // The live flags clear at once in a core reset, while the clk_cfg side may
+  // still let a read through for two clk_cfg edges. These copies hold through
+  // the reset until status_clear, like the other core-backed registers.
+  always_ff @(posedge clk_group[0]) begin
+    if (status_clear) begin
+      status_synced <= 1'b0;
+    end else if (slice_rst_q[0]) begin
+      status_synced <= synced;
+    end
+  end
+
+  always_ff @(posedge clk_group[1]) begin
+    if (status_clear) begin
+      status_table_ready  <= 1'b0;
+      status_sweep_active <= 1'b0;
+      status_mbist_active <= 1'b0;
+    end else if (slice_rst_q[1]) begin
+      status_table_ready  <= table_ready;
+      status_sweep_active <= sweep_active;
+      status_mbist_active <= mbist_active;
+    end
+  end
 
   // ==========================================================================
   // Tracker
@@ -467,7 +499,7 @@ module srch_top (
       .threshold    (threshold),
       .dwell_number (dwell_number),
       .io_ref       (io_ref),
-      .flush        (mbist_stop | resync),
+      .flush        (mbist_stop | sweep_discard),
       .rep_valid    (peak_valid[s]),
       .rep_word0    (peak_word0[s]),
       .rep_word1    (peak_word1[s]),
