@@ -111,7 +111,6 @@ module srch_finger_datapath #(
   // Service decision
   // ==========================================================================
   logic [17:0] late_sample;
-  logic [17:0] index_snap;
   logic [17:0] position_snap;
   logic [17:0] delta;
   logic        waiting;
@@ -125,13 +124,11 @@ module srch_finger_datapath #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_sample   <= '0;
-      index_snap    <= '0;
       delta         <= '0;
       position_snap <= '0;
       half_slot     <= '0;
     end else if (slot_cycle == 4'd0) begin
       late_sample   <= {chip, 3'b100} + position;
-      index_snap    <= latest_index;
       delta         <= latest_index - ({chip, 3'b100} + position);
       position_snap <= position;
       half_slot     <= chip[14:10];
@@ -141,8 +138,8 @@ module srch_finger_datapath #(
   // Readiness
   // The oldest sample used must be at most 30 old, not 31, because one new
   // sample can overwrite the oldest entry while the taps are being read.
-  // delta is index_snap - late_sample, formed a cycle early to keep the
-  // subtraction off the service decision and the PN load behind it
+  // delta is M - late_sample, formed a cycle early to keep the subtraction
+  // off the service decision and the PN load behind it
   assign waiting   = delta[17];
   assign behind    = delta[16:0] >= 17'd8;
   assign overrun   = running & ~waiting & (delta[16:0] > 17'd22);
@@ -150,7 +147,10 @@ module srch_finger_datapath #(
   assign go        = running & ~waiting & ~overrun;
 
   // Restart entry, floor(((M - P - 4) mod 2^18) / 512) + 2
-  assign restart_entry = 9'((index_snap - position_snap - 18'd4) >> 9) + 9'd2;
+  // M and P are read in the service cycle itself, not from the slot cycle 0
+  // snapshot, because a load or the first sample after a stop can change
+  // them on the snapshot's edge.
+  assign restart_entry = 9'((latest_index - position - 18'd4) >> 9) + 9'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
