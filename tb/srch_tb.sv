@@ -37,6 +37,8 @@ module srch_tb;
   localparam int OP_SEQUENCE     = 14;
   localparam int OP_IDCODE       = 15;
   localparam int OP_NOSYNC_VALID = 16;
+  localparam int OP_STATUS_RESET = 17;
+  localparam int OP_REALIGN      = 18;
 
   localparam int SEQ_AXI_CASES    = 1;
   localparam int SEQ_RESET_CYCLES = 2;
@@ -45,6 +47,8 @@ module srch_tb;
 
   // Cycles that a sequence adds to the watchdog
   localparam longint SEQ_BOUNDARY_CYCLES = 1200000;
+  localparam longint STATUS_RESET_CYCLES = 40000;
+  localparam longint REALIGN_CYCLES      = 150000;
 
   // The sequencer's dwell boundary falls BOUNDARY_LEAD cycles before the last
   // sample of its segment is driven: four register stages after the odd
@@ -303,6 +307,10 @@ module srch_tb;
     while (command_mem[5 * command_count] != 32'hFFFF_FFFF) begin
       if (command_mem[5 * command_count + 1] == 32'(OP_SEQUENCE) && command_mem[5 * command_count + 3] == 32'(SEQ_BOUNDARY))
         sequence_budget += SEQ_BOUNDARY_CYCLES;
+      if (command_mem[5 * command_count + 1] == 32'(OP_STATUS_RESET))
+        sequence_budget += STATUS_RESET_CYCLES * longint'(command_mem[5 * command_count + 3]);
+      if (command_mem[5 * command_count + 1] == 32'(OP_REALIGN))
+        sequence_budget += REALIGN_CYCLES;
       command_count++;
     end
 
@@ -2407,6 +2415,199 @@ module srch_tb;
   endtask
 
   // ==========================================================================
+  // Realigning fe_sync against the sweep, zero input
+  // ==========================================================================
+  // Sample positions in a segment and report timing, in clk_core cycles. A
+  // report already taken when a realign arrives may still leave within
+  // REALIGN_GRACE cycles of its sample.
+  localparam int LAST_KEPT_SAMPLE = 4092;
+  localparam int LAST_SAMPLE      = 4095;
+  localparam int REALIGN_GRACE    = 40;
+  localparam int SHORT_WINDOW     = 4000;
+
+  localparam int REALIGN_HALT  = 1;
+  localparam int REALIGN_TAKE  = 2;
+  localparam int REALIGN_AFTER = 3;
+
+  bit     realign_synced;
+  longint realign_origin;
+  logic [31:0] realign_drops;
+  logic [31:0] realign_overrun;
+
+  initial realign_synced = 1'b0;
+
+  // Search reports counted once the report checks of this edge have run
+  task automatic report_count(output int count);
+    #1ps;
+    count = zero_search_total;
+  endtask
+
+  // The sample carrying fe_sync is taken on rising edge 'edge_cycle', and
+  // zero samples follow every 12 cycles from it
+  task automatic sync_sample_at(longint edge_cycle);
+    wait_core_cycle(edge_cycle - 1);
+    #1ps;
+    fe_override = 1'b1;
+    zero_stream = 1'b0;
+    fe_valid = 1'b1;
+    fe_sync  = 1'b1;
+    fe_i     = '0;
+    fe_q     = '0;
+    core_edge();
+    #1ps;
+    fe_valid = 1'b0;
+    fe_sync  = 1'b0;
+    wait_core_cycle(edge_cycle + 10);
+    #1ps;
+    zero_sample     = 0;
+    zero_sync_cycle = edge_cycle - 1;
+    zero_sync_due   = 1'b0;
+    zero_stream     = 1'b1;
+    fe_override     = 1'b0;
+  endtask
+
+  task automatic realign_setup();
+    logic [1:0] response;
+    zero_reports = 1'b1;
+    write_expect(REG_DWELL, 32'h0, OKAY);
+    write_expect(REG_THRESH, 32'h0, OKAY);
+    write_expect(REG_CTRL, 32'h1, OKAY);
+    write_expect(REG_COMMIT, 32'h1, OKAY);
+    read_expect(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, OKAY);
+    axi_read(REG_DROPS, realign_drops, response);
+    axi_read(REG_OVERRUN, realign_overrun, response);
+    realign_origin = core_cycle + 40;
+    sync_sample_at(realign_origin);
+    realign_synced = 1'b1;
+  endtask
+
+  // Nc = Nnc = 1 and threshold 0, so each segment is a dwell of 512 reports.
+  // A realign at 'offset' cycles from a point of segment 0's sweep: the
+  // segment's last kept sample (take), its last sample (halt) or the latest
+  // sweep end that Section 3 of the specification allows (after). An
+  // abandoned dwell sends nothing after the realign, a finished one sends
+  // all its reports, and the new segment 0 starts the next sweep.
+  task automatic realign_case(int kind, int offset, bit last);
+    longint      done;
+    longint      target;
+    longint      window_end;
+    int          first;
+    int          start;
+    int          stop;
+    logic [31:0] value;
+    logic [1:0]  response;
+    string       what;
+
+    if (!realign_synced) realign_setup();
+    done = realign_origin + 12 * LAST_KEPT_SAMPLE;
+    case (kind)
+      REALIGN_TAKE: begin
+        target = done + offset;
+        what = $sformatf("%0d cycles after segment 0's last kept sample", offset);
+      end
+      REALIGN_HALT: begin
+        target = realign_origin + 12 * LAST_SAMPLE + offset;
+        what = $sformatf("%0d cycles into segment 0's sweep", offset);
+      end
+      REALIGN_AFTER: begin
+        target = realign_origin + 12 * LAST_SAMPLE + SWEEP_CYCLES + offset;
+        what = $sformatf("%0d cycles after the latest end of segment 0's sweep", offset);
+      end
+      default: begin
+        fail($sformatf("unknown realign case %0d", kind));
+        return;
+      end
+    endcase
+
+    wait_core_cycle(done - 200);
+    report_count(first);
+    sync_sample_at(target);
+    realign_origin = target;
+
+    // Nothing of an abandoned dwell after the grace, all of a finished one
+    wait_core_cycle(target + REALIGN_GRACE);
+    report_count(start);
+    window_end = last ? target + SHORT_WINDOW : realign_origin + 12 * LAST_KEPT_SAMPLE - 300;
+    wait_core_cycle(target + 2000);
+    axi_read(REG_OVERRUN, value, response);
+    if (response !== OKAY || value !== realign_overrun)
+      fail($sformatf("OVERRUN %0d (%b) after a realign %s, expected %0d", value, response, what, realign_overrun));
+    wait_core_cycle(window_end);
+    report_count(stop);
+    if (kind == REALIGN_AFTER) begin
+      axi_read(REG_DROPS, value, response);
+      if (response !== OKAY || stop - first + int'(value - realign_drops) != 512)
+        fail($sformatf("realign %s: %0d search reports and %0d drops of the dwell, expected 512", what,
+                       stop - first, value - realign_drops));
+    end else if (stop != start) begin
+      fail($sformatf("realign %s: %0d search reports of the abandoned dwell left %0d to %0d cycles after it",
+                     what, stop - start, REALIGN_GRACE, window_end - target));
+    end
+    $display("realign %s: %0d search reports from 200 cycles before the segment's end", what, stop - first);
+  endtask
+
+  // ==========================================================================
+  // STATUS read across the assertion of rst_core_n
+  // ==========================================================================
+  // A read accepted on the 'edges'-th clk_core edge after rst_core_n falls,
+  // from 1 to 'count', with the core synchronized and the PN table ready
+  task automatic status_reset_cases(int count);
+    logic [31:0] held;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      accept;
+    longint      asserted;
+    int          waited;
+
+    for (int edges = 1; edges <= count; edges++) begin
+      sync_sample_at(core_cycle + 20);
+      waited = 0;
+      do begin
+        repeat (200) core_edge();
+        axi_read(REG_STATUS, held, response);
+        waited++;
+      end while (held[1:0] !== 2'b11 && waited < 100);
+      if (response !== OKAY || held[1:0] !== 2'b11) begin
+        fail($sformatf("STATUS %08h (%b) held a core reset, expected synchronized and table ready", held, response));
+        continue;
+      end
+
+      // accept is a clk_cfg edge, and the read is presented after the one held it
+      axi_acquire();
+      core_edge();
+      accept = (clk_cfg === 1'b1) ? core_cycle + 8 : core_cycle + 9;
+      asserted = accept - edges;
+      for (longint c = accept - 7; c <= accept; c++) begin
+        wait_core_cycle(c);
+        if (c == asserted) rst_core_n = 1'b0;
+        if (c == accept - 2) begin
+          axi_araddr  <= REG_STATUS;
+          axi_arvalid <= 1'b1;
+        end
+        if (c == accept - 1 && axi_arready !== 1'b1) fail($sformatf("ARREADY low held edge %0d of a core reset", edges));
+      end
+      axi_arvalid <= 1'b0;
+      axi_rready  <= 1'b1;
+      waited = 0;
+      do begin
+        cfg_sample();
+        waited++;
+      end while (axi_rvalid !== 1'b1 && waited < 100);
+      data = axi_rdata;
+      response = axi_rresp;
+      cfg_edge();
+      axi_rready <= 1'b0;
+      axi_release();
+      if (!((response === OKAY && data === held) || (response === SLVERR && data === 32'h0)))
+        fail($sformatf("STATUS read accepted %0d clk_core edges after rst_core_n fell: %08h %b, expected %08h OKAY or 0 SLVERR",
+                       edges, data, response, held));
+
+      wait_core_cycle(asserted + 16);
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
   // Command player
   // ==========================================================================
   task automatic play();
@@ -2477,6 +2678,8 @@ module srch_tb;
           if (data[0]) fork poll_sweep(); join_none
         end
         OP_SEQUENCE:   run_sequence(int'(data));
+        OP_STATUS_RESET: status_reset_cases(int'(data));
+        OP_REALIGN:    realign_case(int'(address), int'(data), mask[0]);
         OP_NOSYNC_VALID: begin
           sync_without_valid = 1'b1;
           repeat (24) core_edge();
