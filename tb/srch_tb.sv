@@ -2423,7 +2423,6 @@ module srch_tb;
   localparam int LAST_KEPT_SAMPLE = 4092;
   localparam int LAST_SAMPLE      = 4095;
   localparam int REALIGN_GRACE    = 40;
-  localparam int SHORT_WINDOW     = 4000;
 
   localparam int REALIGN_HALT  = 1;
   localparam int REALIGN_TAKE  = 2;
@@ -2484,10 +2483,11 @@ module srch_tb;
   // Nc = Nnc = 1 and threshold 0, so each segment is a dwell of 512 reports.
   // A realign at 'offset' cycles from a point of segment 0's sweep: the
   // segment's last kept sample (take), its last sample (halt) or the latest
-  // sweep end that Section 3 of the specification allows (after). An
+  // sweep end that Section 3 of the specification allows (after), counted
+  // from the last kept sample, which writes word 511 and ends the segment. An
   // abandoned dwell sends nothing after the realign, a finished one sends
   // all its reports, and the new segment 0 starts the next sweep.
-  task automatic realign_case(int kind, int offset, bit last);
+  task automatic realign_case(int kind, int offset);
     longint      done;
     longint      target;
     longint      window_end;
@@ -2510,7 +2510,7 @@ module srch_tb;
         what = $sformatf("%0d cycles into segment 0's sweep", offset);
       end
       REALIGN_AFTER: begin
-        target = realign_origin + 12 * LAST_SAMPLE + SWEEP_CYCLES + offset;
+        target = done + SWEEP_CYCLES + offset;
         what = $sformatf("%0d cycles after the latest end of segment 0's sweep", offset);
       end
       default: begin
@@ -2521,13 +2521,23 @@ module srch_tb;
 
     wait_core_cycle(done - 200);
     report_count(first);
+    axi_read(REG_OVERRUN, realign_overrun, response);
+
+    // Segment 0 is searched: its sweep is under way before a later realign
+    if (kind != REALIGN_TAKE) begin
+      wait_core_cycle(done + 600);
+      axi_read(REG_STATUS, value, response);
+      if (response !== OKAY || value[2] !== 1'b1)
+        fail($sformatf("STATUS %08h (%b) 600 cycles after segment 0's end, before a realign %s, expected a sweep",
+                       value, response, what));
+    end
     sync_sample_at(target);
     realign_origin = target;
 
     // Nothing of an abandoned dwell after the grace, all of a finished one
     wait_core_cycle(target + REALIGN_GRACE);
     report_count(start);
-    window_end = last ? target + SHORT_WINDOW : realign_origin + 12 * LAST_KEPT_SAMPLE - 300;
+    window_end = (kind == REALIGN_AFTER) ? target + 2100 : realign_origin + 12 * LAST_KEPT_SAMPLE - 300;
     wait_core_cycle(target + 2000);
     axi_read(REG_OVERRUN, value, response);
     if (response !== OKAY || value !== realign_overrun)
@@ -2544,6 +2554,7 @@ module srch_tb;
                      what, stop - start, REALIGN_GRACE, window_end - target));
     end
     $display("realign %s: %0d search reports from 200 cycles before the segment's end", what, stop - first);
+
   endtask
 
   // ==========================================================================
@@ -2568,11 +2579,12 @@ module srch_tb;
         waited++;
       end while (held[1:0] !== 2'b11 && waited < 100);
       if (response !== OKAY || held[1:0] !== 2'b11) begin
-        fail($sformatf("STATUS %08h (%b) held a core reset, expected synchronized and table ready", held, response));
+        fail($sformatf("STATUS %08h (%b) before a core reset, expected synchronized and table ready", held, response));
         continue;
       end
 
-      // accept is a clk_cfg edge, and the read is presented after the one held it
+      // ARREADY rises on the clk_cfg edge after ARVALID, so the read is
+      // presented two clk_cfg edges ahead of the edge 'accept' that takes it
       axi_acquire();
       core_edge();
       accept = (clk_cfg === 1'b1) ? core_cycle + 8 : core_cycle + 9;
@@ -2580,11 +2592,11 @@ module srch_tb;
       for (longint c = accept - 7; c <= accept; c++) begin
         wait_core_cycle(c);
         if (c == asserted) rst_core_n = 1'b0;
-        if (c == accept - 2) begin
+        if (c == accept - 4) begin
           axi_araddr  <= REG_STATUS;
           axi_arvalid <= 1'b1;
         end
-        if (c == accept - 1 && axi_arready !== 1'b1) fail($sformatf("ARREADY low held edge %0d of a core reset", edges));
+        if (c == accept - 1 && axi_arready !== 1'b1) fail($sformatf("ARREADY low before edge %0d of a core reset", edges));
       end
       axi_arvalid <= 1'b0;
       axi_rready  <= 1'b1;
@@ -2679,7 +2691,7 @@ module srch_tb;
         end
         OP_SEQUENCE:   run_sequence(int'(data));
         OP_STATUS_RESET: status_reset_cases(int'(data));
-        OP_REALIGN:    realign_case(int'(address), int'(data), mask[0]);
+        OP_REALIGN:    realign_case(int'(address), int'(data));
         OP_NOSYNC_VALID: begin
           sync_without_valid = 1'b1;
           repeat (24) core_edge();
