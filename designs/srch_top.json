@@ -95,7 +95,8 @@
       "+test=resets",
       "+test=reset_cycles +seed=1",
       "+test=coherent",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=restarts"
     ],
     "timescale": "1ns/1ps"
   },

@@ -67,6 +67,7 @@ OP_SWEEP        = 13   # data = 1 starts STATUS polling for the sweep figure
 OP_SEQUENCE     = 14   # data = a sequence written in the bench
 OP_IDCODE       = 15   # DR scan, expects IDCODE
 OP_NOSYNC_VALID = 16   # fe_sync without fe_valid
+OP_TRACK_START  = 17   # mask = fingers whose reports start a new set of candidates
 
 SEQ_AXI_CASES    = 1
 SEQ_RESET_CYCLES = 2
@@ -77,6 +78,7 @@ RESP_SLVERR = 2
 
 TAP_MBIST      = 0x4
 TAP_MBIST_STAT = 0x5
+TAP_BYPASS     = 0xF
 
 # Bench timing in samples of 12 clk_core cycles. A sweep starts within 160
 # cycles of its segment's end and takes ceil(512 / floor(LANES / 2)) passes
@@ -657,13 +659,15 @@ def stations_default(rng, count=6):
     return stations
 
 
-def tracker_expectations(case, finger_settings, load_slot, last_slot, settings):
+def tracker_expectations(case, finger_settings, load_slot, last_slot, settings, origin=None,
+                         window=(-2, 40), stop=None, first_candidate=0):
     """Reports of every finger for each start half-slot that the load window allows."""
     rows = []
-    origin = case.pre
+    origin = case.pre if origin is None else origin
+    stop = case.length - 8 if stop is None else stop
     for finger, position in enumerate(finger_settings):
         starts = set()
-        for m in range(load_slot - origin - 2, load_slot - origin + 40):
+        for m in range(load_slot - origin + window[0], load_slot - origin + window[1]):
             starts.add(model.first_whole_half_slot(model.finger_start(m, position)))
         for candidate, first in enumerate(sorted(starts)):
             position_now = position
@@ -671,17 +675,27 @@ def tracker_expectations(case, finger_settings, load_slot, last_slot, settings):
             half = first
             while True:
                 last_sample = origin + 8 * (model.HALF_SLOT * (half + 1) - 1) + position_now + 4
-                if last_sample >= case.length - 8:
+                if last_sample >= stop:
                     break
                 assert origin + 8 * model.HALF_SLOT * half + position_now - 4 >= 0
                 words, position_now, _ = model.half_slot(
                     case.i, case.q, origin, half, position_now,
                     dict(settings, finger=finger), finger == settings["mac_finger"])
                 required = last_sample < last_slot
-                rows.append((finger, candidate, sequence, words, required))
+                rows.append((finger, first_candidate + candidate, sequence, words, required))
                 sequence += 1
                 half += 1
     return rows
+
+
+def first_report_end(origin, finger_settings, load_slot, window):
+    """Last sample of the latest first whole half-slot that a restart in the window allows."""
+    latest = 0
+    for position in finger_settings:
+        for m in range(load_slot - origin + window[0], load_slot - origin + window[1]):
+            half = model.first_whole_half_slot(model.finger_start(m, position))
+            latest = max(latest, origin + 8 * (model.HALF_SLOT * (half + 1) - 1) + position + 4)
+    return latest
 
 
 def case_workload():
@@ -946,6 +960,77 @@ def case_reset_cycles():
     write_case(case)
 
 
+def case_restarts(move_phase=10, refill_phase=7):
+    """Fingers restarted by a move while the search is stopped, and by the end of an MBIST stop."""
+    rng = np.random.default_rng(61)
+    settings = {"el_shift": 2, "lock": 0x7FFFFF, "mac_finger": 3}
+
+    # New positions lie 1,024 chips apart modulo 16 offsets, so every finger
+    # starts about 224 chips before a half-slot at both restarts
+    first = 5
+    delay = 20
+    moved = [first + 16 + 64 * f for f in range(8)]
+    old = [offset - 18 - 5 * f for f, offset in enumerate(moved)]
+    stations = []
+    for offset in moved:
+        users = [(int(u), 0.7) for u in rng.choice(64, size=2, replace=False)]
+        stations.append(Station(offset % 512, delay, 1.6, users, data=0.5))
+    old_delays = [int(d) for d in rng.integers(0, 64, size=8)]
+    for offset, old_delay in zip(old, old_delays):
+        stations.append(Station(offset % 512, old_delay, 0.8, always_pilot=True))
+    fingers = [(512 * offset + old_delay) % model.POS_MODULUS for offset, old_delay in zip(old, old_delays)]
+    positions = [(512 * offset + delay) % model.POS_MODULUS for offset in moved]
+
+    case = Case("restarts", 6, 606, stations, noise=1.0, tail=0)
+    origin = case.pre
+    values = search_settings(1, 1, 0, 0x0FFFFFFF, search=0, track=1)
+    values += [(REG_TRACK, settings["mac_finger"] | (settings["el_shift"] << 4)),
+               (REG_LOCK, settings["lock"])]
+    values += [(REG_FINGER + 4 * f, (1 << 31) | p) for f, p in enumerate(fingers)]
+    case.configure(20, values)
+
+    # Move with the search stopped. Fast samples set the clk_core cycle, modulo
+    # 12, at which the load falls against the tracker's slots, which count
+    # from the core reset's release. Of the twelve phases, move_phase 10 and
+    # 11 put the load in cycle 0 of finger 7's slot, and move_phase plus
+    # refill_phase of 5 puts every later sample in cycle 0 of a slot.
+    move = origin + delay + 4 + 8 * ((760 + 64 * first) % model.HALF_SLOT)
+    case.pace(origin + 100, origin + 100 + move_phase)
+    case.configure(move - 8, [(REG_FINGER + 4 * f, (1 << 31) | p) for f, p in enumerate(positions)])
+    case.add(move + 40, OP_TRACK_START, mask=0xFF)
+    case.configure(move + 100, [(REG_CTRL, ctrl_value(1, 1))])
+    request = first_report_end(origin, positions, move, (-2, 40)) + 60
+    case.add(request - 30, OP_FPOS)
+
+    # MBIST in a running search, a realign inside the test and an end by
+    # BYPASS, with the first sample after the stop set as above
+    case.pace(request - 400, request - 400 + refill_phase)
+    realign = request + 250
+    bypass = realign + (move - origin) - 50
+    case.add(request, OP_TAP_IR, data=TAP_MBIST)
+    case.add(request + 120, OP_TRACK_START, mask=0xFF)
+    case.sync_slots.append(realign)
+    case.add(bypass, OP_TAP_IR, data=TAP_BYPASS)
+    case.add(bypass + 10, OP_TAP_IR, data=TAP_MBIST_STAT)
+    case.add(bypass + 15, OP_MBIST_STAT)
+    window = (-5, 150)
+    end = first_report_end(realign, positions, bypass, window) + 60
+
+    # The front end's timing jumps at the realign, so the stations keep
+    # their offsets against the new sync
+    later_i, later_q = make_stream(end, realign, stations, 1.0, np.random.default_rng(607))
+    case.i = np.concatenate([case.i[:realign], later_i[realign:]])
+    case.q = np.concatenate([case.q[:realign], later_q[realign:]])
+    case.length = end
+
+    case.run_engine()
+    rows = tracker_expectations(case, positions, move, request - 50, settings, stop=request + 60,
+                                first_candidate=16)
+    rows += tracker_expectations(case, positions, bypass, end, settings, origin=realign, window=window,
+                                 first_candidate=32)
+    write_case(case, rows)
+
+
 RUNS = {
     "workload": case_workload,
     "saturate": case_saturate,
@@ -955,6 +1040,7 @@ RUNS = {
     "resets": case_resets,
     "reset_cycles": case_reset_cycles,
     "lanes": case_lanes,
+    "restarts": case_restarts,
 }
 
 

@@ -37,6 +37,7 @@ module srch_tb;
   localparam int OP_SEQUENCE     = 14;
   localparam int OP_IDCODE       = 15;
   localparam int OP_NOSYNC_VALID = 16;
+  localparam int OP_TRACK_START  = 17;
 
   localparam int SEQ_AXI_CASES    = 1;
   localparam int SEQ_RESET_CYCLES = 2;
@@ -280,6 +281,7 @@ module srch_tb;
   int          track_sequence  [FINGERS];
   int          track_received  [FINGERS];
   logic [63:0] track_last      [FINGERS];
+  int          track_first     [FINGERS];
 
   task automatic load_case();
     int index;
@@ -345,6 +347,7 @@ module srch_tb;
       track_sequence[f]  = 0;
       track_received[f]  = 0;
       track_last[f]      = '0;
+      track_first[f]     = 0;
     end
 
     $display("case %s: %0d samples, %0d commands, %0d dwells, %0d search and %0d tracker reports expected",
@@ -856,7 +859,7 @@ module srch_tb;
     finger = int'(w0[59:57]);
     track_total++;
     if (track_candidate[finger] < 0) begin
-      for (int c = 0; c < 16; c++) begin
+      for (int c = track_first[finger]; c < track_first[finger] + 16; c++) begin
         key = (finger << 23) | (c << 15);
         if (expect_track.exists(key) && expect_track[key][0][27:23] == w0[27:23]) begin
           track_candidate[finger] = c;
@@ -1081,7 +1084,7 @@ module srch_tb;
       end
     end
     for (int f = 0; f < FINGERS; f++) begin
-      for (int c = 0; c < 16; c++) begin
+      for (int c = track_first[f]; c < track_first[f] + 16; c++) begin
         if (track_candidate[f] >= 0 && c != track_candidate[f]) continue;
         for (int s = 0; s < 64; s++) begin
           key = (f << 23) | (c << 15) | s;
@@ -1102,7 +1105,7 @@ module srch_tb;
     for (int f = 0; f < FINGERS; f++) begin
       int candidates;
       candidates = 0;
-      for (int c = 0; c < 16; c++) begin
+      for (int c = track_first[f]; c < track_first[f] + 16; c++) begin
         key = (f << 23) | (c << 15);
         if (expect_track.exists(key)) candidates++;
       end
@@ -2395,6 +2398,34 @@ module srch_tb;
     tap_check_mbist_status();
   endtask
 
+  // ==========================================================================
+  // Finger restarts
+  // ==========================================================================
+  // Fingers in the mask take their reports from the next set of candidates.
+  // Every report that the set before required must have arrived by then.
+  task automatic track_start(logic [FINGERS-1:0] fingers);
+    int key;
+    for (int f = 0; f < FINGERS; f++) begin
+      if (!fingers[f]) continue;
+      for (int c = track_first[f]; c < track_first[f] + 16; c++) begin
+        if (track_candidate[f] >= 0 && c != track_candidate[f]) continue;
+        for (int s = 0; s < 256; s++) begin
+          key = (f << 23) | (c << 15) | s;
+          if (!expect_track.exists(key)) break;
+          if (required_track[key] && (track_candidate[f] < 0 || s >= track_received[f])) begin
+            fail($sformatf("finger %0d: report %0d of candidate %0d missing before its restart", f, s, c));
+            break;
+          end
+        end
+      end
+      $display("finger %0d: %0d reports before its restart", f, track_received[f]);
+      track_first[f] += 16;
+      track_candidate[f] = -1;
+      track_sequence[f] = 0;
+      track_received[f] = 0;
+    end
+  endtask
+
   task automatic run_sequence(int number);
     case (number)
       SEQ_AXI_CASES:    axi_response_cases();
@@ -2482,6 +2513,7 @@ module srch_tb;
           repeat (24) core_edge();
           sync_without_valid = 1'b0;
         end
+        OP_TRACK_START: track_start(mask[FINGERS-1:0]);
         default: fail($sformatf("unknown command %0d", op));
       endcase
     end
