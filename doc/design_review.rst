@@ -344,11 +344,11 @@ cleared set loads and the search stops.
 4. Findings in the RTL
 ======================
 
-A reading of the frozen RTL against the specification gave two further
-cases, RR-1 and RR-2. The RTL of release 1.1 stays frozen, and both are
-fixed by the functional ECO of release 1.2, whose patch is applied to a copy
-of the sources (Section 5). Two further cases, RR-3 and RR-4, came from the
-work on that ECO and are open. The following table gives them in the same form.
+A reading of release 1.1's RTL against the specification gave RR-1 and
+RR-2. RR-3 and RR-4 came from the work on their fix, and RR-5 to RR-9 from
+simulation of the fixed RTL at 12 and 20 lanes. All are fixed in release
+1.2. Each test below failed on the RTL before its fix, with the lines quoted
+in run record r31. The following table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -370,14 +370,14 @@ work on that ECO and are open. The following table gives them in the same form.
        the Hadamard buffer hold both enables low around the change and are
        not affected.
      - medium
-     - Fixed by the ECO. The controller lowers a run signal, which gates
+     - Fixed in release 1.2. The controller lowers a run signal, which gates
        the memory enables of the three engines, one cycle before it lowers
        the BIST enable (specification, Section 6.3).
      - Assertions of the A_BIST_EN rule at the four top macros in every
        bench run, with aborts by tap_trst_n and by a new instruction at
        every element's first and last address in the mbist run. The MBIST
        simulation checks the rule at all 20 macros through 14 aborted
-       tests. Both fail on the frozen RTL. State: see Section 3.
+       tests. Both fail on release 1.1's RTL. State: see Section 3.
    * - RR-2
      - An overrun does not stop the sweep in progress. Only a realigning
        fe_sync or MBIST halts a sweep, and an overrun abandons only a dwell
@@ -392,7 +392,7 @@ work on that ECO and are open. The following table gives them in the same form.
        most that length against 49,152, which is a front end about 4.8%
        faster than nominal.
      - low
-     - Fixed by the ECO. The input stage writes no segment into the buffer
+     - Fixed in release 1.2. The input stage writes no segment into the buffer
        that a running sweep reads, so the sweep ends on its own data, and
        OVERRUN counts the segment that is not written (specification,
        Section 2.1).
@@ -402,30 +402,107 @@ work on that ECO and are open. The following table gives them in the same form.
        OVERRUN and DROPS checked against the model. It fails on the frozen
        RTL. State: see Section 3.
    * - RR-3
-     - After a realigning fe_sync the sweep in progress stops at its next
-       pass boundary, and the input stage writes the new segment 0 into the
-       buffer that the stopping pass still reads, so the pass loses reads to
-       writes as in ER-1. The pass's results leave after the peak units'
-       one-cycle flush, and on a dwell's last segment they can become
-       reports with undefined words. Found by reading the RTL, not
-       simulated.
-     - low
-     - None in this ECO. A realigning fe_sync means the front end lost its
-       timing, the same reports would be wrong in any case, and the
-       interface says that the broadcast word of such a cycle is undefined.
-       A fix would flush the peak units at the halted sweep's end.
-     - None.
+     - After a realigning fe_sync that halts a running sweep, the results of
+       the halted pass and of the pass before it reach the peak units after
+       their one-cycle flush and leave as reports of the abandoned dwell
+       with wrong values (at 20 lanes, offset 182 with peak energy 35,652
+       where its own segment gives 35,989).
+     - medium
+     - The sequencer keeps a discard flag from the realign until the next
+       segment is taken, and the peak units are flushed while it is set.
+     - Bench run boundary: realigns 1,201, 2,459 and 3,747 cycles after
+       segment 0's last sample, and no report of the abandoned dwell from
+       40 cycles after the sync. Before the fix 8 reports left at 1,201.
+       State: see Section 3.
    * - RR-4
-     - A realigning fe_sync in the cycle after a segment is taken abandons
-       the dwell but not the decision two cycles later, so a sweep starts
-       on the segment written before the realignment, and its sweep_halt
-       stays low. Found by reading the RTL while proving the ECO's mutant
-       survivor, not simulated.
+     - A realigning fe_sync that reaches the sequencer in the cycle after it
+       takes a segment abandons the dwell, but the decision two cycles
+       later still starts the sweep, which holds buffer 0, so the new
+       segment 0 is not written and OVERRUN reads 1.
+     - medium
+     - No decision follows a take when a resync arrives in between.
+     - Bench run boundary: syncs 1, 2 and 3 cycles after segment 0's last
+       kept sample. Before the fix the one at 2 cycles gave OVERRUN 1, 512
+       reports of the abandoned dwell and no sweep of the new segment 0.
+       State: see Section 3.
+   * - RR-5
+     - A realign after a dwell's sweep has ended, while its last results
+       are still leaving, flushed the half contexts, the finished reports
+       and the Ec/Io divider, so reports were lost without a count in DROPS.
+     - medium
+     - A realign with no sweep running flushes nothing.
+     - Bench run boundary: a realign 8 cycles after the latest sweep end
+       of specification, Section 3. Before the fix 507 of 512 reports left
+       and DROPS stayed 0. State: see Section 3.
+   * - RR-6
+     - A load that moves or enables a finger in cycle 0 of its tracker slot
+       wrote the new position on the edge that took the slot's snapshot,
+       so the finger read its PN table entry from the old position and
+       sent no report for one to five half-slots.
+     - medium
+     - The restart entry is formed in the service cycle from the current
+       sample index and position, and the snapshot of the index is gone.
+     - Bench run restarts: one COMMIT moves all eight fingers 1,152 to 3,412
+       chips, loaded in cycle 0 of finger 7's slot. Before the fix finger 7
+       missed its first half-slot. State: see Section 3.
+   * - RR-7
+     - After an MBIST stop with a realign inside it, the first sample after
+       the stop wrote the sample index on the edge that took the slot's
+       snapshot, so a finger served next read the entry of the stale index
+       and missed its first one or two half-slots after the refill. A load
+       that turns track_en on, the first finger enabled and a realign
+       had the same edge order.
+     - medium
+     - As RR-6.
+     - Bench run restarts: MBIST, a realign 5,064 cycles before BYPASS ends
+       the test, with the first sample in cycle 0 of finger 5's slot.
+       Before the fix finger 5 sent no report. State: see Section 3.
+   * - RR-8
+     - STATUS read OKAY with zero when the read was accepted at the first
+       or second clk_cfg edge after rst_core_n fell, because its flags
+       cleared with the core's asynchronous reset while reads still
+       passed.
      - low
-     - None in this ECO. The window is one cycle in a segment, and only a
-       front end that has lost its timing reaches it. A fix would clear the
-       take and the decision on a resync.
-     - None.
+     - STATUS is read from copies that hold through the reset and clear on
+       status_clear, as IO, GAIN, DROPS, OVERRUN and FPOS do. The copies
+       follow their flags one clk_core cycle late, so at a sweep's start
+       STATUS can show the new dwell number one cycle before sweep active.
+     - Bench run boundary: STATUS reads accepted 1 to 6 clk_core edges
+       after rst_core_n falls. Before the fix 1 to 4 edges read OKAY with
+       zero. State: see Section 3.
+   * - RR-9
+     - The BIST enable was held by case analysis in every mode at both
+       levels, so its paths to the SRAMs, the Hadamard buffer and the
+       slices' bi_enable registers were never timed, although the exit
+       sequence of specification, Section 6.3 needs them within a cycle.
+     - medium
+     - No case analysis on the BIST enable; its paths are timed in all
+       four modes, and bi_enable is budgeted like the slice's other inputs
+       (timing constraints, Section 3).
+     - Sign-off of both levels, all four modes. State: see Section 3.
+   * - RR-10
+     - An MBIST stop that reached a sweep before its next pass boundary let
+       it run on after its dwell was abandoned, and part of its reports
+       left. Found by reading while fixing RR-3.
+     - low
+     - Such a sweep now halts and is discarded as in RR-3.
+     - None. The bench's mbist run passes but does not place a request
+       there.
+   * - RR-11
+     - Reports in the report FIFO, at most 16, and a report taken in the
+       realign cycle still leave after a realign, within about 20 cycles.
+     - low
+     - None. They were complete before the dwell was abandoned
+       (specification, Section 2.1).
+     - Bench run boundary allows 40 cycles after the sync.
+   * - RR-12
+     - Before the fix of RR-3 and RR-5, a realign 28 cycles before the
+       latest sweep end sent the next dwell's reports out of slice order.
+     - low
+     - Expected to be removed with RR-5, since the flush no longer cuts
+       a finished sweep.
+     - None on the fixed RTL. The case was simulated once before the fix
+       and is not in the bench.
 
 5. Review of the functional ECO
 ===============================

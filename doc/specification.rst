@@ -59,18 +59,19 @@ in progress stops at its next pass boundary and the dwell is abandoned.
 
 A segment that ends while a sweep is still running is an overrun. It is not
 searched, and OVERRUN counts it. The sweep in progress runs to its end on its
-own segment. The input stage writes the next segment into the buffer that
-the sweep reads, so a segment whose first word arrives while a sweep reads
-its buffer is not written at all. It is not searched either, and OVERRUN
-counts it too. The dwell in progress is abandoned, because a dwell uses
-consecutive segments, unless the running sweep is on the dwell's last
-segment. That dwell's reports are then sent as usual, from its own segments
-alone. An abandoned dwell sends no further report. Reports dropped before the
-abandon stay counted in DROPS. A dwell takes its number when the sweep of its
-first segment starts, and the number of an abandoned dwell is not used again.
-A dwell abandoned before that leaves its number to the next. The next segment
-that ends while no sweep is running starts a new dwell. A sweep that is
-stopping after a realigning ``fe_sync`` does not hold its buffer.
+own segment. The input stage writes the next segment into the buffer that the
+sweep reads, so a segment whose first word arrives while a sweep reads its
+buffer is not written at all. It is not searched either, and OVERRUN counts it
+too. The dwell in progress is abandoned, because a dwell uses consecutive
+segments, unless the running sweep is on the dwell's last segment. That
+dwell's reports are then sent as usual, from its own segments alone. An
+abandoned dwell sends no further report beyond those already in the report
+FIFO. Reports dropped before the abandon stay counted in DROPS. A dwell takes
+its number when the sweep of its first segment starts, and the number of an
+abandoned dwell is not used again. A dwell abandoned before that leaves its
+number to the next. The next segment that ends while no sweep is running
+starts a new dwell. A sweep that is stopping after a realigning ``fe_sync``
+does not hold its buffer.
 
 The decimator keeps two of the eight samples of each chip, at sub-chip phases
 ``dec_phase`` (even sample) and ``dec_phase + 4`` (odd sample). A new
