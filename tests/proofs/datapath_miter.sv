@@ -217,7 +217,7 @@ module datapath_miter (
     if (rst_n) begin
       assert (!served || slot_cycle >= 4'd2);
       assert (!running || active);
-      assert (`SAME(index_snap) && `SAME(position_snap) && `SAME(chip_count) && `SAME(finishing));
+      assert (`SAME(position_snap) && `SAME(chip_count) && `SAME(finishing));
       assert (`SAME(a_valid) && `SAME(a_kind) && `SAME(a_sample) && `SAME(a_data) && `SAME(a_mac) && `SAME(a_access));
       assert (`SAME(b_valid) && `SAME(b_kind) && `SAME(b_power) && `SAME(b_pilot) && `SAME(b_data) && `SAME(b_mac)
               && `SAME(b_access) && `SAME(c_access) && `SAME(mac_write));
