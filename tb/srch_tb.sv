@@ -2740,7 +2740,10 @@ module srch_tb;
   initial begin
     // Resets start high for a few clocks, so the synchronizers' outputs are
     // high and then fall. Flops behind a closed clock gate are reset in
-    // simulation only by that falling edge.
+    // simulation only by that falling edge. The design's assertions are off
+    // until the resets have been asserted, since no rule holds on the
+    // state that flops take at power-up.
+    $assertoff;
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
     tap_trst_n = 1'b1;
@@ -2757,6 +2760,7 @@ module srch_tb;
       watchdog();
     join_none
     repeat (20) core_edge();
+    $asserton;
     tap_trst_n = 1'b1;
     rst_cfg_n  = 1'b1;
     rst_core_n = 1'b1;
