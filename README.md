@@ -8,72 +8,39 @@ early-late loops that measure gated EV-DO pilot, MAC and data-burst energy.
 It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 (`srch_slice`) around a top spine (`srch_top`), with 20 SRAMs.
 
-<img src="runs/img/srch_top_eco_layout.png" alt="Top layout as streamed" width="400">
+<img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
 
-The ECO top, the block that ships, as streamed in run r30 and drawn by
-KLayout (`make layout-pictures`; release 1.1's top, drawn in the same run,
-is runs/img/srch_top_layout.png, byte for byte the picture of run r27): the four
-slices, each with its table bar across its middle, the segment buffers and
-the PN table at the spine's west and east ends, and the Hadamard buffer
-along the north slices. Pictures of earlier stages are kept with their run
-records in runs/.
+The top of release 1.2 as streamed in run r31 and drawn by KLayout (`make
+layout-pictures`): the four slices, each with its table bar across its
+middle, the segment buffers and the PN table at the spine's west and east
+ends, and the Hadamard buffer along the north slices. Pictures of earlier
+stages are kept with their run records in runs/.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit de269c3, built from a clean clone with an empty
-build/ as run record r27 gives. `make signoff` ran in one piece in 3 h 44
-min and ended in MAKE SIGNOFF PASS, with the slice at SIGNOFF PASS and the
-top at SIGNOFF OPEN on the mutant bar. `signoff run --release` then gave
-SIGNOFF PASS for the slice and SIGNOFF FAIL for the top on the mutant bar
-alone, since a release run does not accept a pending row, and `make
-handoff` wrote the 28 views. The RTL is frozen at commit 958a328. Every
-figure below comes from that run unless another is named. Release 1.0
-(commit b37c2d6, run r23) is superseded. Its setup, capacitance and skew
-misses are closed by the ECO changes of run records r24 to r26.
+Release 1.2 is commit @COMMIT@, built as run record r31 gives. It differs
+from release 1.1 (commit de269c3, run r27) in three ways:
 
-## Functional ECO on release 1.1
+- The RTL carries the fixes of every finding in the design review,
+  Section 4: the MBIST abort (RR-1), the overrun during a sweep (RR-2), the
+  realign cases (RR-3 to RR-5 and RR-10), the tracker restarts (RR-6 and
+  RR-7) and STATUS in a core reset (RR-8). The slice's RTL is unchanged.
+- The bench checks each of them with a case that failed on the RTL before
+  its fix (run record r31 quotes the lines). The boundary run ends with the
+  realign and STATUS cases, and a ninth run, restarts, holds the tracker's.
+- The BIST enable is timed in every mode at both levels (RR-9), where it
+  was held by case analysis before.
 
-Two findings of the design review in release 1.1's RTL are fixed by a
-functional ECO on its final top (run record r28): an MBIST test cut short
-by tap_trst_n or a new TAP instruction accessed the segment buffers and
-the PN table around the change of their BIST enable (RR-1), and an overrun
-let the input stage refill the buffer that a sweep was still reading
-(RR-2). The review of the ECO added a held start, so that a test started
-right after an abort no longer fails good macros, which release 1.1 also
-did. Release 1.1's RTL, bench and flow stay as they are, so `make` still
-rebuilds its databases. The RTL and test changes are patches in eco/ that
-make applies to a copy of the sources, and a scripted stage copies the
-changed logic into release 1.1's final top. The ECO top (sign-off
-configuration srch_top_eco) is what `make handoff` hands off. Release 1.2,
-the same built from an empty build/, has not been made yet, so the figures
-below come from run r28's working build on release 1.1's databases. Run
-r30 built the same from an empty build/ on a new machine and read the same
-figures (run record r30), but it is no release, since the ECO top's
-sign-off had to run again after the kernel had stopped it.
+Both levels were laid out anew from synthesis. The functional ECO that
+fixed RR-1 and RR-2 on release 1.1's routed top (runs r28 to r30) is no
+longer part of the build. Its make file (flow/eco.mk), patches (eco/), design
+file (designs/srch_top_eco.json), sign-off configuration
+(signoff/srch_top_eco.toml) and scripts (flow/scripts/eco_apply.py,
+eco_diff.py, eco_change_list.py, eco_frozen_except.py, eco_functional.tcl,
+eco_functional_last.tcl, eco_clock_neighbours.py, tests/eco_frozen.sh) run
+at commit 79e6039.
 
-| ECO target | Limit | Measured in run r28 |
-|---|---|---|
-| Cells added (goal) | 420 | 357 |
-| Cells removed (goal) | 260 | 176 |
-| Nets rerouted (goal) | 1,000 (660 before the first run, raised with its reason in run record r28) | 940 |
-| Frozen release | ports, pins, pin order, outline, placement, clock tree | unchanged but the 176 swept gates (frozen check passes) |
-| Setup and hold, all modes and corners | 0 ns | setup +0.134 ns, hold +0.021 ns |
-| DRC, LVS, IR | clean, 1.2% | 0 DRC, LVS clean, IR 0.450% (VDD) and 0.397% (VSS) at 158.1 mW |
-| Coverage | 90% | 99.17% lines, 97.96% branches |
-| Skew check | 0.8 ns, 0.3 ns crossing pairs | clk_core 0.711 ns, crossing pairs -0.233 ns |
-| New tests on release 1.1's RTL | must fail | mbist and resets runs fail, the other six pass; MBIST simulation: rule broken 57 times at 3 of 20 SRAMs |
-| Mutants | 26 of 30 | 24 of 30 (open; each survivor proved to change no output) |
-
-The ECO top's sign-off passes 30 checks and fails on the mutant bar
-alone, which stands in signoff/pending as a 'tool:' row, so with that row
-it ends in SIGNOFF OPEN like release 1.1's top. Of the project checks on
-the ECO top, size, floorplans, xprop, scan shift through all 16 chains,
-hold buffers, skew, IR at 1.25 times shift power and the proofs pass. The
-MBIST simulation passes: each of its 14 aborted tests landed where planned,
-the A_BIST_EN rule held at all 20 macros, and the full test that followed
-reached done at all 20 SRAMs without a fail bit. Its first run had failed on
-its own count and abort timing, which did not yet allow for the held start
-(run record r28). Flat timing of the ECO top with its four slices passes all eight sessions (setup +0.134 ns, hold +0.021 ns).
+@RESULT@
 
 ## Targets and results
 
@@ -146,19 +113,17 @@ records r24 to r26.
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, early sign-off of both levels and the floorplan check |
 | `make slice`, `make top` | one level from RTL through placement |
 | `make test-phases` | directed test of the shift phase generator |
-| `make checks` | the project's own checks: size, four-state run, scan shift, hold buffers, skew |
+| `make checks` | the project's own checks: size, four-state run, scan shift, hold buffers, skew; `make check-proofs` the survivors' proofs |
 | `make layout-pictures` | pictures of both streamed layouts, drawn by KLayout, and the top's congestion map, in runs/img |
-| `make signoff` | both levels and the ECO top to GDS, the sign-off command at the slice, release 1.1's top and the ECO top, and every project check on the ECO top |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the slice and the ECO top in build/handoff |
-| `make eco-gds`, `make eco-signoff`, `make eco-checks` | the functional ECO on release 1.1's top, its sign-off and the project checks on it |
-| `make eco-tests-frozen`, `make eco-mbist-frozen` | the ECO's test patch alone on release 1.1's RTL and netlists, where its new cases must fail |
+| `make signoff` | both levels to GDS, the sign-off command at both, and every project check on the top, the survivors' proofs among them |
+| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in build/handoff; `make handoff-tables` the integration notes' tables |
 | `make lanes` | the bench at 12, 13 and 20 lanes |
 
 The project needs these installed tools: OpenROAD-flow-scripts with OpenROAD
-and Yosys (with read_slang), Verilator, KLayout, Python 3 with NumPy, the IHP
-SG13G2 PDK in `$PDK_ROOT`, and the sign-off command `signoff`, which is the
-project's sign-off and is not part of this repository. Only SIGNOFF PASS from
-`signoff run` counts as signed off.
+and Yosys (with read_slang), Verilator, KLayout, SymbiYosys for the proofs,
+Python 3 with NumPy, the IHP SG13G2 PDK in `$PDK_ROOT`, and the sign-off
+command `signoff`, which is the project's sign-off and is not part of this
+repository. Only SIGNOFF PASS from `signoff run` counts as signed off.
 
 `build/` holds every built file. It may be a link to a folder elsewhere.
 
