@@ -242,8 +242,24 @@ RR-2    bench resets, overrun on a dwell's last segment, run r28       pass
 RR-2    the same on release 1.1's RTL, run r28                         fail
 RR-1    bench mbist, MBIST simulation, ECO top, run r30                pass
 RR-2    bench resets, overrun on a dwell's last segment, r30           pass
-RR-3    none (Section 4)                                               open
-RR-4    none (Section 4)                                               open
+RR-1    bench mbist, top bench in CI on commit 32d8aa7               pass
+RR-2    bench resets, top bench in CI on commit 32d8aa7              pass
+RR-3    bench boundary, realigns in a sweep, CI on commit 32d8aa7    pass
+RR-3    the same on commit 39862b9, before the fix                   fail
+RR-4    bench boundary, syncs after a take, CI on commit 32d8aa7     pass
+RR-4    the same on commit 39862b9, before the fix                   fail
+RR-5    bench boundary, realign after a sweep, CI on 32d8aa7         pass
+RR-5    the same on commit 39862b9, before the fix                   fail
+RR-6    bench restarts, move in slot cycle 0, CI on 32d8aa7          pass
+RR-6    the same on commit 39862b9, before the fix                   fail
+RR-7    bench restarts, refill after MBIST, CI on 32d8aa7            pass
+RR-7    the same on commit 39862b9, before the fix                   fail
+RR-8    bench boundary, STATUS across a core reset, CI 32d8aa7       pass
+RR-8    the same on commit 39862b9, before the fix                   fail
+RR-9    slice sign-off, BIST enable timed, run r31                   pass
+RR-9    top sign-off, BIST enable timed, run r31                     open
+RR-10   none (Section 4)                                             open
+RR-12   none on the fixed RTL (Section 4)                            open
 ER-3    bench mbist, test at once after an abort, ECO top, r28         pass
 ER-3    MBIST simulation, full test after 14 aborts, ECO top, r28      pass
 ER-7    ECO top's sign-off, slack at the three macro pins, run r28     pass

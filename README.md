@@ -18,7 +18,7 @@ stages are kept with their run records in runs/.
 
 ## Release 1.2
 
-Release 1.2 is commit @COMMIT@, built as run record r31 gives. It differs
+Release 1.2 is commit 32d8aa7, built as run record r31 gives. It differs
 from release 1.1 (commit de269c3, run r27) in three ways:
 
 - The RTL carries the fixes of every finding in the design review,
@@ -40,71 +40,52 @@ eco_diff.py, eco_change_list.py, eco_frozen_except.py, eco_functional.tcl,
 eco_functional_last.tcl, eco_clock_neighbours.py, tests/eco_frozen.sh) run
 at commit 79e6039.
 
-@RESULT@
-
 ## Targets and results
+
+The slice's figures come from release 1.2's build (run r31, below). The
+top's come from release 1.1's top (run r27) and its functional ECO (run
+r30) until release 1.2's top is signed off, and are estimates for it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.247 ns, hold +0.082 ns, all four modes at every corner (SIGNOFF PASS) | r27, de269c3 |
-| Clock, slow corner, top | 8.477 ns | sign-off setup +0.135 ns, hold +0.021 ns, all four modes at every corner | r27, de269c3 |
-| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r27, de269c3 |
-| Sweep of one segment | 49,152 cycles | 46,912 cycles (sign-off figure bench_sweep_cycles) | r27, de269c3 |
-| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties (`make check-size` passes) | r27, de269c3 |
-| Top cells | estimate 31,000, ceiling 62,000 | 30,919 without buffers (`make check-size` passes) | r27, de269c3 |
-| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r27, de269c3 |
-| Global route, top | no overflow | 0 | r27, de269c3 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r27, de269c3 |
-| Bench | all runs pass, under 40 s | 13 of 13 items pass; the runs took 50 s in the top's sign-off and 46 s in the slice's (over, open); in run r30, on a new machine, 47 s at the top, 48 s at the ECO top and 36.5 s at the slice | r27, de269c3; r30, 91817f3 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 16; top 25 and 15 (open; every top survivor shown by a formal proof to change no output) | r27, de269c3 |
-| Coverage | 90% lines and branches | 99.27% lines, 98.06% branches at the top | r27, de269c3 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | slice 0.525 ns; top clk_core 0.749 ns, shift phases 0.579 to 0.748 ns, crossing pairs -0.260 ns | r27, de269c3 |
-| Clock slew | 150 ps at the typical corner | 141.59 ps | r27, de269c3 |
-| Electrical pins | Liberty and SDC limits | slice and top none over (closest: segment buffer 1's A_DIN[3] at 0.5779 ns against 0.5952 ns, the Hadamard buffer's A_DOUT[10] at 63.4 fF against 64 fF) | r27, de269c3 |
-| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r27, de269c3 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.179% (VDD) and 0.155% (VSS) at 32.4 mW; top 0.450% (VDD) and 0.397% (VSS) at 158.1 mW | r27, de269c3 |
-| DRC, LVS | clean | slice and top: 0 DRC, LVS clean | r27, de269c3 |
+| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.116 ns, hold +0.063 ns, all four modes at every corner (SIGNOFF PASS) | r31, d743fe6 |
+| Clock, slow corner, top | 8.477 ns | sign-off setup +0.134 ns, hold +0.021 ns, all four modes at every corner, with the BIST enable held | r30, 91817f3 |
+| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r31, d743fe6 |
+| Sweep of one segment | 49,152 cycles | 46,908 cycles (sign-off figure bench_sweep_cycles) | r31, d743fe6 |
+| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties | r31, d743fe6 |
+| Top cells | estimate 31,000, ceiling 62,000 | 31,054 without buffers (`make check-size` passes) | r30, 91817f3 |
+| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r31, d743fe6; r27, de269c3 |
+| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r30, 91817f3 |
+| Bench | all runs pass, under 40 s | all pass; 9 runs at the top (CI on 32d8aa7); the slice's 7 runs took 92 s in its sign-off beside the top's build (over, open), 36.5 s on a quiet machine in run r30 | r31, d743fe6 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r31, d743fe6; CI on a91259d |
+| Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.17% and 97.96% | r31, d743fe6; r30, 91817f3 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.711 ns, shift phases 0.576 to 0.703 ns, crossing pairs -0.233 ns | r30, 91817f3 |
+| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r30, 91817f3 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.450% and 0.397% at 158.1 mW | r31, d743fe6; r30, 91817f3 |
+| DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r31, d743fe6; r30, 91817f3 |
 
 ## Status
 
-Closed: the slice ends in SIGNOFF PASS, and the project's checks pass on
-it. On release 1.1's final top, setup and hold pass in every mode and corner,
-no pin is over its slew, capacitance or fanout limit, and DRC, LVS,
-routing, antennas, clock slew, port skew, IR at the workload and at 1.25
-times shift power, gate-level simulation, scan shift through all 16
-chains, MBIST of all 20 SRAMs, the skew check and flat timing of the top
-with its four slices pass. The top's sign-off ends in SIGNOFF OPEN (29
-checks pass; open: mutants). `make signoff` ends in MAKE SIGNOFF PASS,
-since a sign-off whose every failing item stands in signoff/pending exits
-without error; only SIGNOFF PASS counts as signed off, so the top is not.
-
-The functional ECO on release 1.1 (above and run record r28) fixes RR-1 and
-RR-2; release 1.2, its build from an empty build/, is not yet made. Two
-builds from an empty build/ repeated release 1.1's figures and r28's ECO top
-and passed the slice at the release bars, and both ran the machine (47 GB,
-no swap) out of memory. In the first (run record r29) a release run started
-beside make's top sign-offs did; in the second (run record r30) make's own
-order did, with both tops' sign-offs, the MBIST simulation's build and the
-scan check's build at once, and the kernel stopped the ECO top's sign-off.
-`make signoff` now places those runs by their measured peaks, and release
-1.2 stays to be built with it.
+Release 1.2's slice is signed off: SIGNOFF PASS in run r31, with the BIST
+enable timed in all four modes. Release 1.2's top is being built in the same
+run and is not yet signed off, so the top's figures above are those of
+release 1.1's layout. Every review finding of the design review, Section 4,
+has its fix in the RTL, and each but RR-10 and RR-12 has a bench case that
+failed before its fix and passes after it (CI on commit 32d8aa7 runs the
+top's nine bench runs).
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
-- the top's mutant bar, 25 of 30, with a proof for each survivor (a
+- release 1.2's top: its layout, sign-off in all four modes with the BIST
+  enable timed, and the project's checks on it (run record r31);
+- the top's mutant bar, 24 of 30, with a proof for each survivor (a
   'tool:' row);
-- the bench's run time, 50 s at the top and 46 s at the slice against 40 s
-  (run record r27 gives where the time goes); in run r30, on a new
-  machine, 47 s at the top and 48 s at the ECO top, and 36.5 s at
-  the slice, under the bar;
-- RR-1 and RR-2 in release 1.1's RTL, fixed by the ECO top, which ships
-  in place of release 1.1's top; RR-3 and RR-4, found in that work, are
-  open (design review, Section 4);
-- the ECO top's mutant bar, 24 of 30, with a proof for each survivor (a
-  'tool:' row; run record r28).
-
-The causes and fixes of the misses closed since release 1.0 are in run
-records r24 to r26.
+- the bench's run time against 40 s: the top's nine runs add about 9 s to
+  run r30's 47 s on a quiet machine (an estimate from hand builds), and the
+  slice's seven took 36.5 s in run r30;
+- RR-10, an MBIST request that reaches a sweep before its pass boundary,
+  is fixed with no bench case, and RR-12 was not simulated on the fixed RTL
+  (design review, Section 4).
 
 ## Use
 
