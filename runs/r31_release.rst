@@ -82,9 +82,17 @@ Step                                           end         wall time
 slice: synthesis to GDS and timing views       17:54:06    1 h 35 min
                                                            (5,693 s)
 ``make signoff`` start, top synthesis          18:24:48    --
+top: synthesis to global route                 18:53:52    29 min
+top: detailed route and antenna rounds         20:22:27    1 h 29 min
+                                                           (5,317 s)
 slice sign-off, second run (below)             20:04:02    58 min
                                                            (3,496 s)
 =============================================  ==========  ===========
+
+The top's stage times, in seconds: synthesis 66, placement 401, clock tree
+646, global route 563, detailed route 5,317 (1,290 s in release 1.1). The
+first ECO stage was still running at 21:10, an hour after it started, and
+the rest of ``make signoff`` had not run when this record was written.
 
 The slice's stage times (runtime.txt), in seconds: synthesis 46, placement
 176, clock tree 125, global route 149, detailed route 2,501, ECO 2,519,
@@ -125,3 +133,26 @@ of RR-9, under which bi_enable is timed like the slice's other inputs. The
 worst path is now a table engine's compare (u_south/u_mbist/expect_one[1]
 to fail[1]), the same in all four modes, where the case analysis had held
 the engines idle outside mbist.
+
+Top
+===
+
+The top's timing after detailed route, in the first ECO stage's own view,
+was setup -0.743 ns (TNS -16.0 ns) and hold -0.215 ns at the slow corner,
+and hold -0.160 ns at the fast one. The stage's setup repair reached
++0.058 ns and its hold repair +0.020 ns (134 hold buffers) before its
+reroute. These are the stage's estimates, not sign-off figures. The top's
+sign-off in all four modes with the BIST enable timed, the project's checks
+and flat timing are still to run on this build, and release 1.2's top is
+not signed off.
+
+What is left
+============
+
+- The rest of ``make signoff`` on this build: the top's two ECO stages,
+  finish and GDS, its sign-off, the project's checks and flat timing; then
+  ``make handoff``, ``make handoff-tables`` for the integration notes and
+  ``make layout-pictures`` for the README.
+- The bench's run time against 40 s, which the new cases raise.
+- A bench case for RR-10, and RR-12 on the fixed RTL (design review,
+  Section 4).

@@ -72,4 +72,5 @@ r30   srch_slice  sign-off       +0.247  0        +0.082  0         0     488,63
 r30   srch_top    sign-off       +0.135  0        +0.021  --        0     999,522    r30_release_attempt.rst
 r30   ECO top     sign-off       +0.134  0        +0.021  --        0     1,001,803  r30_release_attempt.rst
 r31   srch_slice  sign-off       +0.116  0        +0.063  0         0     488,919    r31_release.rst
+r31   srch_top    detail route   -0.743  -16.00   -0.215  --        --    --         r31_release.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
