@@ -5,7 +5,7 @@ Smeltworks-SRCH project checks
 1. Checks
 =========
 
-The project runs eight checks of its own beside the sign-off command. Each is
+The project runs nine checks of its own beside the sign-off command. Each is
 a short script with a make target, prints one PASS or FAIL line per item and
 a verdict, and exits non-zero on a failure. A check that cannot run (a missing
 file or tool, an unparsed line, a crash or a time-out) fails. The checks read
@@ -36,17 +36,15 @@ ir shift       static drop per rail at 1.25 times shift    0.5% slice,       ``c
                power                                       1.5% top
 mbist          memory BIST of the 20 SRAMs through the     every macro       ``check-mbist``
                TAP on the gate-level netlists              done, no fail
+proofs         formal proofs that the top's surviving      every proof       ``check-proofs``
+               mutants change no output (SymbiYosys)       passes, every
+                                                           bad task fails
 =============  ==========================================  ================  ========================
 
-The functional ECO on release 1.1's top (run record r28) adds four checks of
-its own patches and tools: ``eco-tests-frozen`` and ``eco-mbist-frozen`` run
-the test patch alone on release 1.1's RTL and final netlists and pass only
-when the new cases fail there, ``eco-apply-fault`` shows that a patch of a
-slice file is refused, and ``eco-diff-fault`` shows that the change-set tool
-finds a changed gate and nothing in a netlist against itself. For the ECO
-top, ``make eco-checks`` runs every check above on its netlist and database,
-the copy's xprop and MBIST benches from inside the patched copy, and the
-survivors' proofs (tests/proofs) on the patched copy.
+The functional ECO on release 1.1's top (run record r28) had four checks of
+its own patches and tools (``eco-tests-frozen``, ``eco-mbist-frozen``,
+``eco-apply-fault`` and ``eco-diff-fault``). They are in flow/eco.mk, which
+is outside the build and runs at commit 79e6039.
 
 ``make checks`` runs the slice's scan, hold-buffer and skew checks with the
 size and xprop checks. ``make signoff`` runs every check, with the two
@@ -217,12 +215,9 @@ after a change of A_BIST_EN. A macro passes when done is set, its fail bit
 is clear, it received five writes and five reads per word, and A_BIST_EN
 rose and fell exactly once with no access around either change. One line is
 printed per macro, in the order of the MBIST_STAT fail field. The simulation
-is two-state and without delays, and a build takes about 45 minutes. The
-release's bench runs every test to done, so it does not cover a test that
-ends early (design review, RR-1).
+is two-state and without delays, and a build takes about 45 minutes.
 
-The ECO's test patch extends it. The A_BIST_EN rule is checked at every
-rising A_CLK edge of all 20 macros while rst_core_n is high, and a failure
+The A_BIST_EN rule is checked at every rising A_CLK edge of all 20 macros while rst_core_n is high, and a failure
 names the macro, the time and the enables that were high. Before the full
 test, 14 tests are aborted, by tap_trst_n and by a new TAP instruction, at
 the first and last address of every March element and in the cycle that
@@ -230,8 +225,7 @@ done is recorded, each followed at once by a new request. To land an
 instruction on an exact core cycle, the bench stops clk_test low in
 Pause-IR and restarts it in that cycle. Each abort checks that segment
 buffer 0's last BIST access fell on the intended March cycle, and the two
-aborts in the done cycle must read MBIST_STAT 000001. The bench is found
-beside the script, so the check runs from the patched copy.
+aborts in the done cycle must read MBIST_STAT 000001.
 
 3. Bad inputs
 =============
@@ -318,7 +312,11 @@ mbist        final top netlist with the  20 SRAMs done, no fail bit             
 
 The following table gives the results on the ECO top of run r28 (release
 1.1's final top with the functional ECO), from ``make eco-checks`` and the
-checks of the ECO's own patches and tools.
+checks of the ECO's own patches and tools. On release 1.2's top (run record
+r31) the checks have not yet run. There, xprop passes on the RTL (158,800
+checks in 400 cycles) and the eight proofs pass with every bad task failing,
+both run by hand on commit a91259d with the datapath proof's miter of
+commit dcb62aa.
 
 ================  ==========================================================  ======
 Check             Result                                                      Status
