@@ -8,13 +8,15 @@ early-late loops that measure gated EV-DO pilot, MAC and data-burst energy.
 It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 (`srch_slice`) around a top spine (`srch_top`), with 20 SRAMs.
 
-<img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
+<img src="runs/img/srch_top_eco_layout.png" alt="Top layout as streamed" width="400">
 
-The top of release 1.2 as streamed in run r31 and drawn by KLayout (`make
-layout-pictures`): the four slices, each with its table bar across its
-middle, the segment buffers and the PN table at the spine's west and east
-ends, and the Hadamard buffer along the north slices. Pictures of earlier
-stages are kept with their run records in runs/.
+Release 1.1's top with the functional ECO, as streamed in run r30 and drawn
+by KLayout (`make layout-pictures`): the four slices, each with its table
+bar across its middle, the segment buffers and the PN table at the spine's
+west and east ends, and the Hadamard buffer along the north slices. Release
+1.2's top is built on the same floorplan, and its picture replaces this one
+once it is streamed. Pictures of earlier stages are kept with their run
+records in runs/.
 
 ## Release 1.2
 
@@ -25,13 +27,13 @@ from release 1.1 (commit de269c3, run r27) in three ways:
   Section 4: the MBIST abort (RR-1), the overrun during a sweep (RR-2), the
   realign cases (RR-3 to RR-5 and RR-10), the tracker restarts (RR-6 and
   RR-7) and STATUS in a core reset (RR-8). The slice's RTL is unchanged.
-- The bench checks each of them with a case that failed on the RTL before
-  its fix (run record r31 quotes the lines). The boundary run ends with the
+- The bench checks each of them but RR-10 with a case that failed on the
+  RTL before its fix (run record r31 quotes the lines). The boundary run ends with the
   realign and STATUS cases, and a ninth run, restarts, holds the tracker's.
 - The BIST enable is timed in every mode at both levels (RR-9), where it
   was held by case analysis before.
 
-Both levels were laid out anew from synthesis. The functional ECO that
+Both levels are laid out anew from synthesis in run r31. The functional ECO that
 fixed RR-1 and RR-2 on release 1.1's routed top (runs r28 to r30) is no
 longer part of the build. Its make file (flow/eco.mk), patches (eco/), design
 file (designs/srch_top_eco.json), sign-off configuration
