@@ -4,8 +4,8 @@ r31: release 1.2, a new top layout
 
 Run r31 builds release 1.2: the RTL with every fix of the design review's
 Section 4, the bench cases that show them, and constraints that time the
-BIST enable, laid out anew from synthesis at both levels and signed off in
-all four modes. The functional ECO of runs r28 to r30 is not used. Its
+BIST enable, laid out anew from synthesis at both levels, to be signed off
+in all four modes. The functional ECO of runs r28 to r30 is not used. Its
 make file, patches, design file and sign-off configuration stay in the
 tree outside the build and run at commit 79e6039.
 
@@ -13,8 +13,8 @@ Changes since release 1.1
 =========================
 
 - RTL: the ECO's fix of RR-1 and RR-2 is part of the sources, with its
-  A_BIST_EN rule monitors, and RR-3 to RR-10 are fixed (design review,
-  Section 4). The sequencer discards a halted sweep's results until the
+  A_BIST_EN rule monitors, and RR-3 to RR-8 and RR-10 are fixed in the
+  RTL (design review, Section 4). The sequencer discards a halted sweep's results until the
   next segment is taken and flushes the peak units only then, takes no
   decision after a resync between a take and its decision, and keeps the
   dwell number through a core reset; STATUS is read from copies cleared by
@@ -91,8 +91,10 @@ slice sign-off, second run (below)             20:04:02    58 min
 
 The top's stage times, in seconds: synthesis 66, placement 401, clock tree
 646, global route 563, detailed route 5,317 (1,290 s in release 1.1). The
-first ECO stage was still running at 21:10, an hour after it started, and
-the rest of ``make signoff`` had not run when this record was written.
+first ECO stage was still running at 21:10, 48 minutes after it started,
+and the rest of ``make signoff`` had not run when this record was written.
+Its verdict will name srch_slice, since the slice's first sign-off failed
+(below).
 
 The slice's stage times (runtime.txt), in seconds: synthesis 46, placement
 176, clock tree 125, global route 149, detailed route 2,501, ECO 2,519,
