@@ -40,6 +40,7 @@ module srch_tb;
   localparam int OP_STATUS_RESET = 17;
   localparam int OP_REALIGN      = 18;
   localparam int OP_TRACK_START  = 19;
+  localparam int OP_MBIST_SWEEP  = 20;
 
   localparam int SEQ_AXI_CASES    = 1;
   localparam int SEQ_RESET_CYCLES = 2;
@@ -50,6 +51,7 @@ module srch_tb;
   localparam longint SEQ_BOUNDARY_CYCLES = 1200000;
   localparam longint STATUS_RESET_CYCLES = 40000;
   localparam longint REALIGN_CYCLES      = 150000;
+  localparam longint MBIST_SWEEP_CYCLES  = 110000;
 
   // The sequencer's dwell boundary falls BOUNDARY_LEAD cycles before the last
   // sample of its segment is driven: four register stages after the odd
@@ -313,6 +315,8 @@ module srch_tb;
         sequence_budget += STATUS_RESET_CYCLES * longint'(command_mem[5 * command_count + 3]);
       if (command_mem[5 * command_count + 1] == 32'(OP_REALIGN))
         sequence_budget += REALIGN_CYCLES;
+      if (command_mem[5 * command_count + 1] == 32'(OP_MBIST_SWEEP))
+        sequence_budget += MBIST_SWEEP_CYCLES;
       command_count++;
     end
 
@@ -912,6 +916,7 @@ module srch_tb;
   int          zero_search_total;
   int          zero_track_total;
   longint      zero_search_at;
+  int          zero_retired;
   logic [17:0] zero_position [FINGERS][2];
   bit          zero_finger_on [FINGERS];
 
@@ -920,6 +925,7 @@ module srch_tb;
     zero_search_total = 0;
     zero_track_total = 0;
     zero_search_at = -1;
+    zero_retired = -1;
     zero_dwells_done = 0;
     zero_last_count = 0;
     for (int f = 0; f < FINGERS; f++) begin
@@ -954,6 +960,9 @@ module srch_tb;
     zero_search_at = core_cycle;
     if (w0[63:60] !== 4'h1 || w0[47:0] !== '0 || w1 !== '0 || w2 !== '0)
       fail($sformatf("search report of zero input: %016h %016h %016h", w0, w1, w2));
+    if (int'(w0[59:57]) == zero_retired)
+      fail($sformatf("search report of offset %0d from dwell %0d, which an MBIST stop abandoned", offset,
+                     zero_retired));
 
     if (int'(w0[59:57]) != zero_dwell) begin
       if (zero_dwell >= 0) begin
@@ -2525,6 +2534,7 @@ module srch_tb;
     int          first;
     int          start;
     int          stop;
+    bit          finished;
     logic [31:0] value;
     logic [1:0]  response;
     string       what;
@@ -2542,7 +2552,8 @@ module srch_tb;
       end
       REALIGN_AFTER: begin
         target = done + SWEEP_CYCLES + offset;
-        what = $sformatf("%0d cycles after the latest end of segment 0's sweep", offset);
+        what = (offset < 0) ? $sformatf("%0d cycles before the latest end of segment 0's sweep", -offset)
+                            : $sformatf("%0d cycles after the latest end of segment 0's sweep", offset);
       end
       default: begin
         fail($sformatf("unknown realign case %0d", kind));
@@ -2561,6 +2572,7 @@ module srch_tb;
       if (response !== OKAY || value[2] !== 1'b1)
         fail($sformatf("STATUS %08h (%b) 600 cycles after segment 0's end, before a realign %s, expected a sweep",
                        value, response, what));
+      check_next_number(value, $sformatf("before a realign %s", what));
     end
     sync_sample_at(target);
     realign_origin = target;
@@ -2577,15 +2589,126 @@ module srch_tb;
     report_count(stop);
     if (kind == REALIGN_AFTER) begin
       axi_read(REG_DROPS, value, response);
-      if (response !== OKAY || stop - first + int'(value - realign_drops) != 512)
-        fail($sformatf("realign %s: %0d search reports and %0d drops of the dwell, expected 512", what,
-                       stop - first, value - realign_drops));
-    end else if (stop != start) begin
+      finished = response === OKAY && stop - first + int'(value - realign_drops) == 512;
+    end
+
+    // Before the latest end the last pass may still run, so the dwell is
+    // either finished or abandoned
+    if (kind == REALIGN_AFTER && offset >= 0 && !finished) begin
+      fail($sformatf("realign %s: %0d search reports and %0d drops of the dwell, expected 512", what,
+                     stop - first, value - realign_drops));
+    end else if (kind == REALIGN_AFTER && !finished && stop != start) begin
+      fail($sformatf("realign %s: %0d search reports and %0d drops of the dwell, %0d of them %0d to %0d cycles after it, expected 512 or none",
+                     what, stop - first, value - realign_drops, stop - start, REALIGN_GRACE, window_end - target));
+    end else if (kind != REALIGN_AFTER && stop != start) begin
       fail($sformatf("realign %s: %0d search reports of the abandoned dwell left %0d to %0d cycles after it",
                      what, stop - start, REALIGN_GRACE, window_end - target));
     end
     $display("realign %s: %0d search reports from 200 cycles before the segment's end", what, stop - first);
 
+  endtask
+
+  // ==========================================================================
+  // MBIST stop inside a running sweep, zero input
+  // ==========================================================================
+  // Request points are placed against a pass 0 start PASS_ZERO cycles after
+  // the segment's last kept sample, the start seen at 12 lanes; Section 3 of
+  // the specification allows up to 160. A report already taken when the
+  // controller sees the request may still leave within REALIGN_GRACE cycles,
+  // as after a realign. MBIST_HOLD covers the wait for the pass boundary and
+  // a whole test, so BYPASS ends it after done.
+  localparam int PASS_ZERO  = 120;
+  localparam int MBIST_HOLD = 7400;
+
+  // Dwell number that the next sweep must show in STATUS, or -1
+  int next_number;
+
+  initial next_number = -1;
+
+  task automatic check_next_number(logic [31:0] status, string what);
+    if (next_number >= 0 && int'(status[10:8]) != next_number)
+      fail($sformatf("STATUS %08h %s: dwell number %0d, expected %0d", status, what, status[10:8], next_number));
+    next_number = -1;
+  endtask
+
+  // MBIST requested 'offset' cycles from the start of pass 'pass' of segment
+  // 0's sweep (a negative pass counts from the sweep's end). The abandoned
+  // dwell sends nothing after the allowance, segment 1 is not searched, and
+  // segment 2, the first written wholly after the exit, starts the next
+  // dwell with the next number. Segment 2 is segment 0 of the next case.
+  task automatic mbist_sweep_case(int pass, int offset);
+    longint      done;
+    longint      target;
+    longint      request_cycle;
+    longint      seen;
+    longint      resume;
+    int          lead;
+    int          number;
+    int          first;
+    int          earlier;
+    int          start;
+    int          stop;
+    logic [31:0] value;
+    logic [1:0]  response;
+    string       what;
+
+    if (!realign_synced) realign_setup();
+    done = realign_origin + 12 * LAST_KEPT_SAMPLE;
+    resume = realign_origin + 12 * 2 * 4096;
+    if (pass < 0) pass += SWEEP_PASSES;
+    target = done + PASS_ZERO + 544 * pass + offset;
+    what = (offset < 0) ? $sformatf("%0d cycles before pass %0d", -offset, pass)
+                        : $sformatf("%0d cycles into pass %0d", offset, pass);
+
+    wait_core_cycle(done - 200);
+    report_count(first);
+    wait_core_cycle(done + 600);
+    axi_read(REG_STATUS, value, response);
+    if (response !== OKAY || value[2] !== 1'b1) begin
+      fail($sformatf("STATUS %08h (%b) 600 cycles after segment 0's end, before MBIST %s, expected a sweep",
+                     value, response, what));
+      return;
+    end
+    check_next_number(value, "before MBIST");
+    number = int'(value[10:8]);
+
+    // The request changes UPDATE_STEPS clk_test edges after the load
+    // begins, and the controller sees it SEEN_EDGE clk_core edges later
+    lead = int'($ceil(UPDATE_STEPS * 20.0 / period_ns));
+    wait_core_cycle(target - SEEN_EDGE - lead - 1);
+    report_count(earlier);
+    if (earlier != first && zero_dwell != number)
+      fail($sformatf("reports of dwell %0d in the sweep of dwell %0d", zero_dwell, number));
+    tap_ir(IR_MBIST);
+    @(posedge clk_test);
+    request_cycle = core_cycle;
+    seen = request_cycle + SEEN_EDGE;
+
+    // Nothing of the abandoned dwell after the allowance
+    wait_core_cycle(seen + REALIGN_GRACE);
+    report_count(start);
+    zero_retired = number;
+
+    wait_core_cycle(request_cycle + MBIST_HOLD);
+    read_expect(REG_STATUS, 32'h8, 32'h8, OKAY);
+    tap_ir(IR_BYPASS);
+    if (core_cycle + 100 > resume)
+      fail($sformatf("MBIST %s ended at cycle %0d, too late for segment 2 at %0d", what, core_cycle, resume));
+    tap_ir(IR_MBIST_STAT);
+    tap_check_mbist_status();
+
+    wait_core_cycle(done + 12 * 4096 + 600);
+    read_expect(REG_STATUS, 32'h3, 32'hF, OKAY);
+    wait_core_cycle(done + 12 * 2 * 4096 - 250);
+    report_count(stop);
+    if (stop != start)
+      fail($sformatf("MBIST %s: %0d search reports from %0d cycles after the request to segment 2's end",
+                     what, stop - start, REALIGN_GRACE));
+    $display("MBIST %s, seen %0d cycles from the pass start: %0d search reports of dwell %0d before it, %0d after",
+             what, seen - (target - offset), start - first, number, stop - start);
+
+    next_number = (number + 1) % 8;
+    realign_origin = resume;
   endtask
 
   // ==========================================================================
@@ -2723,6 +2846,7 @@ module srch_tb;
         OP_SEQUENCE:   run_sequence(int'(data));
         OP_STATUS_RESET: status_reset_cases(int'(data));
         OP_REALIGN:    realign_case(int'(address), int'(data));
+        OP_MBIST_SWEEP: mbist_sweep_case(int'(address), int'(data));
         OP_NOSYNC_VALID: begin
           sync_without_valid = 1'b1;
           repeat (24) core_edge();
