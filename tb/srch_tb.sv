@@ -960,9 +960,12 @@ module srch_tb;
     zero_search_at = core_cycle;
     if (w0[63:60] !== 4'h1 || w0[47:0] !== '0 || w1 !== '0 || w2 !== '0)
       fail($sformatf("search report of zero input: %016h %016h %016h", w0, w1, w2));
-    if (int'(w0[59:57]) == zero_retired)
+    // One error for the first such report, the case counts the rest
+    if (int'(w0[59:57]) == zero_retired) begin
       fail($sformatf("search report of offset %0d from dwell %0d, which an MBIST stop abandoned", offset,
                      zero_retired));
+      zero_retired = -1;
+    end
 
     if (int'(w0[59:57]) != zero_dwell) begin
       if (zero_dwell >= 0) begin
@@ -2616,7 +2619,10 @@ module srch_tb;
   // the specification allows up to 160. A report already taken when the
   // controller sees the request may still leave within REALIGN_GRACE cycles,
   // as after a realign. MBIST_HOLD covers the wait for the pass boundary and
-  // a whole test, so BYPASS ends it after done.
+  // a whole test, so BYPASS ends it after done. A case with a hold of its own
+  // aborts the test instead, with BYPASS seen that many cycles after the
+  // request. An abort seen before the pass boundary ends the stop while the
+  // sweep still runs, and the abandoned dwell must send nothing all the same.
   localparam int PASS_ZERO  = 120;
   localparam int MBIST_HOLD = 7400;
 
@@ -2636,11 +2642,12 @@ module srch_tb;
   // dwell sends nothing after the allowance, segment 1 is not searched, and
   // segment 2, the first written wholly after the exit, starts the next
   // dwell with the next number. Segment 2 is segment 0 of the next case.
-  task automatic mbist_sweep_case(int pass, int offset);
+  task automatic mbist_sweep_case(int pass, int offset, int hold);
     longint      done;
     longint      target;
     longint      request_cycle;
     longint      seen;
+    longint      exit_seen;
     longint      resume;
     int          lead;
     int          number;
@@ -2659,6 +2666,7 @@ module srch_tb;
     target = done + PASS_ZERO + 544 * pass + offset;
     what = (offset < 0) ? $sformatf("%0d cycles before pass %0d", -offset, pass)
                         : $sformatf("%0d cycles into pass %0d", offset, pass);
+    if (hold > 0) what = $sformatf("%s, aborted %0d cycles later", what, hold);
 
     wait_core_cycle(done - 200);
     report_count(first);
@@ -2684,18 +2692,32 @@ module srch_tb;
     request_cycle = core_cycle;
     seen = request_cycle + SEEN_EDGE;
 
-    // Nothing of the abandoned dwell after the allowance
-    wait_core_cycle(seen + REALIGN_GRACE);
-    report_count(start);
-    zero_retired = number;
+    // Nothing of the abandoned dwell after the allowance. An abort may load
+    // BYPASS before the allowance ends, so both run side by side.
+    fork
+      begin
+        wait_core_cycle(seen + REALIGN_GRACE);
+        report_count(start);
+        zero_retired = number;
+      end
+      if (hold > 0) begin
+        wait_core_cycle(seen + hold - SEEN_EDGE - lead - 1);
+        tap_ir(IR_BYPASS);
+        @(posedge clk_test);
+        exit_seen = core_cycle + SEEN_EDGE;
+      end
+    join
 
-    wait_core_cycle(request_cycle + MBIST_HOLD);
-    read_expect(REG_STATUS, 32'h8, 32'h8, OKAY);
-    tap_ir(IR_BYPASS);
-    if (core_cycle + 100 > resume)
-      fail($sformatf("MBIST %s ended at cycle %0d, too late for segment 2 at %0d", what, core_cycle, resume));
-    tap_ir(IR_MBIST_STAT);
-    tap_check_mbist_status();
+    // BYPASS and the result after a whole test
+    if (hold == 0) begin
+      wait_core_cycle(request_cycle + MBIST_HOLD);
+      read_expect(REG_STATUS, 32'h8, 32'h8, OKAY);
+      tap_ir(IR_BYPASS);
+      if (core_cycle + 100 > resume)
+        fail($sformatf("MBIST %s ended at cycle %0d, too late for segment 2 at %0d", what, core_cycle, resume));
+      tap_ir(IR_MBIST_STAT);
+      tap_check_mbist_status();
+    end
 
     wait_core_cycle(done + 12 * 4096 + 600);
     read_expect(REG_STATUS, 32'h3, 32'hF, OKAY);
@@ -2706,6 +2728,8 @@ module srch_tb;
                      what, stop - start, REALIGN_GRACE));
     $display("MBIST %s, seen %0d cycles from the pass start: %0d search reports of dwell %0d before it, %0d after",
              what, seen - (target - offset), start - first, number, stop - start);
+    if (hold > 0)
+      $display("MBIST %s: BYPASS seen %0d cycles from the pass start", what, exit_seen - (target - offset));
 
     next_number = (number + 1) % 8;
     realign_origin = resume;
@@ -2846,7 +2870,7 @@ module srch_tb;
         OP_SEQUENCE:   run_sequence(int'(data));
         OP_STATUS_RESET: status_reset_cases(int'(data));
         OP_REALIGN:    realign_case(int'(address), int'(data));
-        OP_MBIST_SWEEP: mbist_sweep_case(int'(address), int'(data));
+        OP_MBIST_SWEEP: mbist_sweep_case(int'(address), int'(data), int'(mask));
         OP_NOSYNC_VALID: begin
           sync_without_valid = 1'b1;
           repeat (24) core_edge();
