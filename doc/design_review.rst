@@ -258,8 +258,10 @@ RR-8    bench boundary, STATUS across a core reset, CI 32d8aa7       pass
 RR-8    the same on commit 39862b9, before the fix                   fail
 RR-9    slice sign-off, BIST enable timed, run r31                   pass
 RR-9    top sign-off, BIST enable timed, run r31                     open
-RR-10   none (Section 4)                                             open
-RR-12   none on the fixed RTL (Section 4)                            open
+RR-10   bench boundary, MBIST aborted in a sweep, 3d41f3a           pass
+RR-10   the same on commit 39862b9, before the fix                  fail
+RR-12   bench boundary, realign 28 cycles before the sweep's end    pass
+RR-12   the same on commit 39862b9, before the fix                  pass
 ER-3    bench mbist, test at once after an abort, ECO top, r28         pass
 ER-3    MBIST simulation, full test after 14 aborts, ECO top, r28      pass
 ER-7    ECO top's sign-off, slack at the three macro pins, run r28     pass
@@ -497,13 +499,16 @@ in run record r31. The following table gives them.
        (timing constraints, Section 3).
      - Sign-off of both levels, all four modes. State: see Section 3.
    * - RR-10
-     - An MBIST stop that reached a sweep before its next pass boundary let
-       it run on after its dwell was abandoned, and part of its reports
-       left. Found by reading while fixing RR-3.
+     - An MBIST stop that ended by an abort before the sweep's next pass
+       boundary let the sweep run on to its end after its dwell was
+       abandoned, and most of its reports left. Found by reading while
+       fixing RR-3.
      - low
      - Such a sweep now halts and is discarded as in RR-3.
-     - None. The bench's mbist run passes but does not place a request
-       there.
+     - Bench run boundary: a request 60 cycles into pass 3, aborted by
+       BYPASS 200 cycles later, and two whole tests requested inside a
+       sweep. On the RTL before the fix the aborted case failed with 488
+       reports of the abandoned dwell at 12 lanes.
    * - RR-11
      - Reports in the report FIFO, at most 16, and a report taken in the
        realign cycle still leave after a realign, within about 20 cycles.
@@ -517,8 +522,11 @@ in run record r31. The following table gives them.
      - low
      - Expected to be removed with RR-5, since the flush no longer cuts
        a finished sweep.
-     - None on the fixed RTL. The case was simulated once before the fix
-       and is not in the bench.
+     - Bench run boundary places the realign there and checks the next
+       dwell whole and in order; it passes on the fixed RTL at 12 and 20
+       lanes. The same placement also passes on the RTL before the fix,
+       so the case does not reproduce the old failure, which stays
+       unshown in the bench.
 
 5. Review of the functional ECO
 ===============================
