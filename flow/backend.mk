@@ -117,7 +117,7 @@ slice-signoff: $(SLICE)/final.gds $(SLICE)/final.odb $(SLICE)/synth.v
 # Top clock tree, routing, ECO and finish
 # =============================================================================
 # From the clock tree on, the top reads the routed slice's views.
-.PHONY: top-cts top-groute-final top-droute top-eco top-eco-last top-final top-gds top-signoff
+.PHONY: top-cts top-groute-final top-droute top-eco top-eco-last top-eco-close top-final top-gds top-signoff
 TOP_BACKEND_SETTINGS := flow/srch_top.mk flow/srch_top_layout.mk $(COMMON) flow/scripts/views.tcl
 TOP_VIEW_FILES       := $(SLICE_VIEWS)/srch_slice.lef $(foreach c,$(CORNERS),$(SLICE_VIEWS)/srch_slice_$(c).lib)
 TOP_ENV              := SLICE_VIEWS=$(SLICE_VIEWS)
@@ -127,6 +127,7 @@ top-groute-final: $(TOP)/groute_final.odb
 top-droute:       $(TOP)/routed.odb
 top-eco:          $(TOP)/eco.odb
 top-eco-last:     $(TOP)/eco_last.odb
+top-eco-close:    $(TOP)/eco_close.odb
 top-final:        $(TOP)/final.odb
 top-gds:          $(TOP)/final.gds
 
@@ -167,11 +168,19 @@ $(TOP)/eco_last.stamp: $(TOP)/eco.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/s
 $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call run_stage,srch_top,eco_last,$(TOP_SDC),$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_CORES),,$(TOP_ROUTE_OPENROAD))
 
-$(TOP)/final.stamp: $(TOP)/eco_last.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/finish.tcl FORCE
+# The closing ECO moves a far buffer beside a slow driver (eco_close.tcl).
+$(TOP)/eco_close.stamp: $(TOP)/eco_last.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/eco_close.tcl \
+                       flow/scripts/eco_procs.tcl flow/scripts/eco_top.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/eco_close.odb: $(TOP)/eco_close.stamp
+	$(call run_stage,srch_top,eco_close,$(TOP_SDC),$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_CORES),,$(TOP_ROUTE_OPENROAD))
+
+$(TOP)/final.stamp: $(TOP)/eco_close.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/finish.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_stage,srch_top,finish,$(TOP_SDC),$(TOP_ENV) FINISH_FROM=eco_last)
+	$(call run_stage,srch_top,finish,$(TOP_SDC),$(TOP_ENV) FINISH_FROM=eco_close)
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
