@@ -274,88 +274,35 @@ Section 7.1).
 ==========
 
 The following table gives the result of each check on the final netlists and
-databases of release 1.1 (run r27, commit de269c3, built from an empty build
+databases of release 1.2 (run r32, commit a9a2d01, built from an empty build
 folder), as ``make signoff`` printed them and the run's record gives them.
-Its final databases are byte for byte those of run r26. Release 1.0's
-results are in run record r23.
+Results of earlier releases are in run records r23, r27 and r28.
 
 ===========  ==========================  ==========================================  ======
 Check        Input                       Result                                      Status
 ===========  ==========================  ==========================================  ======
-scan         final slice and top         4 slice chains and 16 top chains of 1,392   PASS
-             netlists                    to 1,394 flops, all-zero and all-one
-                                         patterns, 5,588 clock edges a phase
-xprop        top RTL                     no unknown (158,800 checks over 400         PASS
-                                         cycles)
 size         slice synthesized netlist   23,686 logic, 1,126 buffers, 32 ties,       PASS
                                          1.39 times the 17,000 estimate, ceiling
                                          34,000
-size         top synthesized netlist     30,919 logic, 1,574 buffers, 31 ties,       PASS
+size         top synthesized netlist     31,007 logic, 1,590 buffers, 31 ties,       PASS
                                          1.00 times the 31,000 estimate, ceiling
                                          62,000
-holdbuf      final slice and top         slice 4.02%, top 6.29% (3,841 cells)        PASS
-skew         final top, slice registers  clk_core 0.749 ns, shift phases 0.579 to    PASS
-             included                    0.748 ns, clk_cfg 0.196 ns against 0.8
-                                         ns; crossing pairs -0.260 ns against 0.3
-                                         ns
-flat timing  top and four slices,        8 sessions pass; setup +0.135 ns            PASS
-             extracted                   (func, capture, mbist, slow corner),
-                                         hold +0.021 ns (fast corner); 4
-                                         endpoints unconstrained, as in the
-                                         block view
-ir shift     final slice and top         top 0.527% (VDD) and 0.385% (VSS) at        PASS
-                                         152.76 mW against 1.5%, slice 0.089% and
-                                         0.102% against 0.5%
-mbist        final top netlist with the  20 SRAMs done, no fail bit                  PASS
-             final slice netlist
+floorplan    placed slice                every setting and placement rule, 4         PASS
+                                         chains of 857 to 858 flops
+xprop        top RTL                     no unknown (158,800 checks over 400         PASS
+                                         cycles)
+scan         final slice netlist         4 chains of 857 to 858 flops, 3,445         PASS
+                                         slice clock edges
+floorplan    placed top                  every setting and placement rule, 16        PASS
+                                         chains of 1,391 to 1,393 flops, 12
+                                         lockup latches
+flat timing  top and four slices,        8 runs pass; setup +0.073 ns (func,         PASS
+             extracted                   slow corner), hold +0.023 ns (func,
+                                         fast corner); 4 endpoints
+                                         unconstrained, as in the block view
 ===========  ==========================  ==========================================  ======
 
-The following table gives the results on the ECO top of run r28 (release
-1.1's final top with the functional ECO), from ``make eco-checks`` and the
-checks of the ECO's own patches and tools. On release 1.2's top (run record
-r31) the checks have not yet run. There, xprop passes on the RTL (158,800
-checks in 400 cycles) and the eight proofs pass with every bad task failing,
-both run by hand on commit a91259d with the datapath proof's miter of
-commit dcb62aa.
-
-================  ==========================================================  ======
-Check             Result                                                      Status
-================  ==========================================================  ======
-scan              16 top chains of 1,392 to 1,394 flops, 5,588 edges a        PASS
-                  phase; the slice's 4 chains
-xprop             patched RTL, no unknown, 158,800 checks in 400 cycles       PASS
-size              the ECO's synthesized top within its ceiling                PASS
-holdbuf           slice 4.02%, top 6.29%                                      PASS
-skew              clk_core 0.711 ns, shift phases 0.576 to 0.703 ns,          PASS
-                  crossing pairs -0.233 ns
-ir shift          top 0.526% (VDD) and 0.384% (VSS) at 152.26 mW              PASS
-flat timing       8 sessions pass, setup +0.134 ns, hold +0.021 ns            PASS
-mbist             rule kept at all 20 macros through 14 aborts, each abort    PASS
-                  where planned, a full test to done with no fail bit
-                  (the second run, after the bench's count and abort
-                  timing were corrected for the held start)
-proofs            eight proofs on the patched copy, bad tasks fail            PASS
-eco-tests-frozen  mbist and resets runs fail on release 1.1's RTL, the        PASS
-                  other six pass
-eco-mbist-frozen  rule broken 57 times at 3 of 20 SRAMs on release 1.1's      PASS
-                  netlists
-================  ==========================================================  ======
-
-Run r30, a build of the same from an empty build folder that is no release
-(its ECO top's sign-off was stopped for want of memory and run again), gave
-every result of this table again on its ECO top from ``make signoff``'s two
-check lanes: the same chains, 158,800 xprop checks, 31,054 logic cells at
-the ECO top, hold buffers 4.02% and 6.29% (3,851 cells), the same skew and
-shift IR figures, the eight proofs, flat timing in all eight sessions on
-the stopped run's outputs (setup +0.134 ns, hold +0.021 ns), and the MBIST
-simulation with all 14 aborts where planned, the rule kept at all 20 macros
-and all 20 done with no fail bit (BIST entry after 1,465 cycles, March C-
-in 5,122, build 2,141 s, run 2,946 s).
-
-The slice's own skew check reads 0.525 ns for clk_core and clk_shift on the
-release build. On a trial tree built outside the flow on the placed slice
-(clusters of 8, hold repair with 50 ps margin) it gave 0.478 ns for clk_core
-and for clk_shift, with 707 hold buffers (11,545 um2, 2.54%). The top's skew
-check failed on the final tops of runs r20 to r23 and r25 and passed on
-those of r24 (0.800 ns), r26 and r27 (design review, DR-10). Earlier results
-on development inputs are kept in the run records.
+The top's scan shift, hold buffers and skew, the shift IR check, the
+survivors' proofs and the MBIST simulation on this build had not ended
+when these results were written. The slice's own skew check reads 0.525 ns
+for clk_core and clk_shift on the release build of run r27.

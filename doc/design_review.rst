@@ -257,7 +257,7 @@ RR-7    the same on commit 39862b9, before the fix                   fail
 RR-8    bench boundary, STATUS across a core reset, CI 32d8aa7       pass
 RR-8    the same on commit 39862b9, before the fix                   fail
 RR-9    slice sign-off, BIST enable timed, run r31                   pass
-RR-9    top sign-off, BIST enable timed, run r31                     open
+RR-9    top sign-off, BIST enable timed, run r32                     pass
 RR-10   bench boundary, MBIST aborted in a sweep, 3d41f3a           pass
 RR-10   the same on commit 39862b9, before the fix                  fail
 RR-12   bench boundary, realign 28 cycles before the sweep's end    pass
@@ -365,8 +365,9 @@ cleared set loads and the search stops.
 A reading of release 1.1's RTL against the specification gave RR-1 and
 RR-2. RR-3 and RR-4 came from the work on their fix, and RR-5 to RR-9 from
 simulation of the fixed RTL at 12 and 20 lanes. All are fixed in release
-1.2. Each test below failed on the RTL before its fix, with the lines quoted
-in run record r31. The following table gives them.
+1.2. Each test below but RR-12's failed on the RTL before its fix, with
+the lines quoted in run record r31, and in run record r32 for RR-10. The
+following table gives them.
 
 .. list-table::
    :header-rows: 1

@@ -148,13 +148,9 @@ sign-off in all four modes with the BIST enable timed, the project's checks
 and flat timing are still to run on this build, and release 1.2's top is
 not signed off.
 
-What is left
-============
+What followed
+=============
 
-- The rest of ``make signoff`` on this build: the top's two ECO stages,
-  finish and GDS, its sign-off, the project's checks and flat timing; then
-  ``make handoff``, ``make handoff-tables`` for the integration notes and
-  ``make layout-pictures`` for the README.
-- The bench's run time against 40 s, which the new cases raise.
-- A bench case for RR-10, and RR-12 on the fixed RTL (design review,
-  Section 4).
+This build was lost with the machine before the rest of ``make signoff``
+ran on it. Run r32 built release 1.2 again from an empty build/ folder,
+and its record gives the top's layout, sign-off and checks.

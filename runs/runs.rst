@@ -73,4 +73,10 @@ r30   srch_top    sign-off       +0.135  0        +0.021  --        0     999,52
 r30   ECO top     sign-off       +0.134  0        +0.021  --        0     1,001,803  r30_release_attempt.rst
 r31   srch_slice  sign-off       +0.116  0        +0.063  0         0     488,919    r31_release.rst
 r31   srch_top    detail route   -0.743  -16.00   -0.215  --        --    --         r31_release.rst
+r32   srch_slice  sign-off       +0.116  0        +0.063  0         0     488,919    r32_release.rst
+r32   srch_top    detail route   -0.634  -15.78   -0.169  --        --    --         r32_release.rst
+r32   srch_top    last ECO       -0.114  -0.195   +0.023  --        --    --         r32_release.rst
+r32   srch_top    sign-off       -0.114  -0.195   +0.023  --        --    --         r32_release.rst
+r32   srch_top    closing ECO    +0.073  0        +0.023  --        0 *   --         r32_release.rst
+r32   srch_top    sign-off       +0.073  0        +0.023  --        0     996,038    r32_release.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

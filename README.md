@@ -8,34 +8,38 @@ early-late loops that measure gated EV-DO pilot, MAC and data-burst energy.
 It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 (`srch_slice`) around a top spine (`srch_top`), with 20 SRAMs.
 
-<img src="runs/img/srch_top_eco_layout.png" alt="Top layout as streamed" width="400">
+<img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
 
-Release 1.1's top with the functional ECO, as streamed in run r30 and drawn
-by KLayout (`make layout-pictures`): the four slices, each with its table
-bar across its middle, the segment buffers and the PN table at the spine's
-west and east ends, and the Hadamard buffer along the north slices. Release
-1.2's top is built on the same floorplan, and its picture replaces this one
-once it is streamed. Pictures of earlier stages are kept with their run
-records in runs/.
+Release 1.2's top as streamed in run r32 and drawn by KLayout (`make
+layout-pictures`): the four slices, each with its table bar across its
+middle, the segment buffers and the PN table at the spine's west and east
+ends, and the Hadamard buffer along the north slices. Pictures of earlier
+stages are kept with their run records in runs/.
 
 ## Release 1.2
 
-Release 1.2 is commit 32d8aa7, built as run record r31 gives. It differs
-from release 1.1 (commit de269c3, run r27) in three ways:
+Release 1.2 is commit a9a2d01, built by `make signoff` from an empty build
+folder as run record r32 gives. It differs from release 1.1 (commit
+de269c3, run r27) in four ways:
 
 - The RTL carries the fixes of every finding in the design review,
   Section 4: the MBIST abort (RR-1), the overrun during a sweep (RR-2), the
-  realign cases (RR-3 to RR-5 and RR-10), the tracker restarts (RR-6 and
-  RR-7) and STATUS in a core reset (RR-8). The slice's RTL is unchanged.
-- The bench checks each of them but RR-10 with a case that failed on the
-  RTL before its fix (run record r31 quotes the lines). The boundary run ends with the
-  realign and STATUS cases, and a ninth run, restarts, holds the tracker's.
+  realign and MBIST stops of a sweep (RR-3 to RR-5 and RR-10), the tracker
+  restarts (RR-6 and RR-7) and STATUS in a core reset (RR-8). The slice's
+  RTL is unchanged.
+- The bench checks each of them with a case that failed on the RTL before
+  its fix (run records r31 and r32 quote the lines). The boundary run ends
+  with the realign, MBIST-stop and STATUS cases, and a ninth run, restarts,
+  holds the tracker's. RR-12's case passes on the RTL before the fix too.
 - The BIST enable is timed in every mode at both levels (RR-9), where it
   was held by case analysis before.
+- The top's flow ends with a closing ECO stage (flow/scripts/eco_close.tcl)
+  that gives each cell its row's orientation and moves far buffers beside
+  slow drivers.
 
-Both levels are laid out anew from synthesis in run r31. The functional ECO that
-fixed RR-1 and RR-2 on release 1.1's routed top (runs r28 to r30) is no
-longer part of the build. Its make file (flow/eco.mk), patches (eco/), design
+Both levels are laid out anew from synthesis. The functional ECO that fixed
+RR-1 and RR-2 on release 1.1's routed top (runs r28 to r30) is no longer
+part of the build. Its make file (flow/eco.mk), patches (eco/), design
 file (designs/srch_top_eco.json), sign-off configuration
 (signoff/srch_top_eco.toml) and scripts (flow/scripts/eco_apply.py,
 eco_diff.py, eco_change_list.py, eco_frozen_except.py, eco_functional.tcl,
@@ -44,50 +48,51 @@ at commit 79e6039.
 
 ## Targets and results
 
-The slice's figures come from release 1.2's build (run r31, below). The
-top's come from release 1.1's top (run r27) and its functional ECO (run
-r30) until release 1.2's top is signed off, and are estimates for it.
+Every figure below comes from release 1.2's build, run r32 on commit
+a9a2d01.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.116 ns, hold +0.063 ns, all four modes at every corner (SIGNOFF PASS) | r31, d743fe6 |
-| Clock, slow corner, top | 8.477 ns | sign-off setup +0.134 ns, hold +0.021 ns, all four modes at every corner, with the BIST enable held | r30, 91817f3 |
-| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r31, d743fe6 |
-| Sweep of one segment | 49,152 cycles | 46,908 cycles (sign-off figure bench_sweep_cycles) | r31, d743fe6 |
-| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties | r31, d743fe6 |
-| Top cells | estimate 31,000, ceiling 62,000 | 31,054 without buffers (`make check-size` passes) | r30, 91817f3 |
-| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r31, d743fe6; r27, de269c3 |
-| Scan chains | 16, within 5% | 1,392 to 1,394 flops, 12 lockup latches; every chain shifts on the final top and slice | r30, 91817f3 |
-| Bench | all runs pass, under 40 s | all pass; 9 runs at the top (CI on 32d8aa7); the slice's 7 runs took 92 s in its sign-off beside the top's build (over, open), 36.5 s on a quiet machine in run r30 | r31, d743fe6 |
-| Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r31, d743fe6; CI on a91259d |
-| Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.17% and 97.96% | r31, d743fe6; r30, 91817f3 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.711 ns, shift phases 0.576 to 0.703 ns, crossing pairs -0.233 ns | r30, 91817f3 |
-| Hold buffers | under 10% of cell area | slice 4.02%, top 6.29% | r30, 91817f3 |
-| Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.450% and 0.397% at 158.1 mW | r31, d743fe6; r30, 91817f3 |
-| DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r31, d743fe6; r30, 91817f3 |
+| Clock, slow corner, slice | 8.477 ns | sign-off setup +0.116 ns, hold +0.063 ns, all four modes at every corner, the BIST enable timed (SIGNOFF PASS) | r32, a9a2d01 |
+| Clock, slow corner, top | 8.477 ns | sign-off setup +0.073 ns, hold +0.023 ns, all four modes at every corner, the BIST enable timed (SIGNOFF OPEN on the mutant bar alone) | r32, a9a2d01 |
+| Longest pass | 560 cycles | 544 cycles (sign-off figure bench_pass_cycles) | r32, a9a2d01 |
+| Sweep of one segment | 49,152 cycles | 46,908 cycles (sign-off figure bench_sweep_cycles) | r32, a9a2d01 |
+| Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties | r32, a9a2d01 |
+| Top cells | estimate 31,000, ceiling 62,000 | 31,007 without buffers and ties | r32, a9a2d01 |
+| Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r32, a9a2d01 |
+| Scan chains | 16, within 5% | 16 chains of 1,391 to 1,393 flops with 12 lockup latches (floorplan check); the slice's 4 chains shift in simulation, the top's shift check had not ended when this was written | r32, a9a2d01 |
+| Bench | all runs pass, under 40 s | all pass, gate-level runs included; the top's runs took 77 s and the slice's 41 s in sign-off beside other work (over, open) | r32, a9a2d01 |
+| Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r32, a9a2d01 |
+| Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.39% and 98.24% | r32, a9a2d01 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | sign-off clock skew 0.752 ns; the project's skew check had not ended when this was written | r32, a9a2d01 |
+| Hold buffers | under 10% of cell area | not yet measured on this build: the check had not ended when this was written | r32, a9a2d01 |
+| Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.418% and 0.380% at 158.4 mW | r32, a9a2d01 |
+| DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r32, a9a2d01 |
 
 ## Status
 
-Release 1.2's slice is signed off: SIGNOFF PASS in run r31, with the BIST
-enable timed in all four modes. Release 1.2's top is being built in the same
-run and is not yet signed off, so the top's figures above are those of
-release 1.1's layout. Every review finding of the design review, Section 4,
-has its fix in the RTL, and each but RR-10 and RR-12 has a bench case that
-failed before its fix and passes after it (CI on commit 32d8aa7 runs the
-top's nine bench runs).
+Release 1.2's slice is signed off: SIGNOFF PASS in run r32, with the BIST
+enable timed in all four modes. Release 1.2's top stands in SIGNOFF OPEN on
+its mutant bar alone, the 'tool:' row below: every other check of its
+sign-off passes in all four modes, the BIST enable timed. Of the project's
+checks on the final top, size, both floorplan checks, xprop, the slice's
+scan shift and flat timing pass; the top's scan shift, hold buffers, skew,
+shift IR, the proofs and the MBIST simulation had not ended when this was
+written (run record r32). Every review finding of the design review, Section
+4, has its fix in the RTL and a bench case, and each case but RR-12's failed
+on the RTL before its fix.
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
-- release 1.2's top: its layout, sign-off in all four modes with the BIST
-  enable timed, and the project's checks on it (run record r31);
 - the top's mutant bar, 24 of 30, with a proof for each survivor (a
   'tool:' row);
-- the bench's run time against 40 s: the top's nine runs add about 9 s to
-  run r30's 47 s on a quiet machine (an estimate from hand builds), and the
-  slice's seven took 36.5 s in run r30;
-- RR-10, an MBIST request that reaches a sweep before its pass boundary,
-  is fixed with no bench case, and RR-12 was not simulated on the fixed RTL
-  (design review, Section 4).
+- the bench's run time against 40 s: the top's nine runs took 77 s and the slice's
+  seven 41 s in run r32's sign-offs, beside other work;
+- RR-12's case passes on the RTL before its fix as well, so the bench does
+  not show that old failure (design review, Section 4);
+- the undo of a far move in the ECO rounds (flow/scripts/eco_top.tcl) keeps
+  a cell's orientation wrong, and the closing ECO mends it afterwards
+  (run record r32).
 
 ## Use
 
