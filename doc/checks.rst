@@ -296,13 +296,27 @@ scan         final slice netlist         4 chains of 857 to 858 flops, 3,445    
 floorplan    placed top                  every setting and placement rule, 16        PASS
                                          chains of 1,391 to 1,393 flops, 12
                                          lockup latches
+scan         final top netlist           16 chains of 1,391 to 1,393 flops,          PASS
+                                         5,585 clock edges a group
+holdbuf      final slice and top         slice 4.10%, top 6.34%                      PASS
+skew         final slice                 clk_core and clk_shift 0.532 ns against     PASS
+                                         0.8 ns
+skew         final top, slice registers  clk_core 0.789 ns, shift phases 0.685 to    FAIL
+             included                    0.738 ns, clk_cfg 0.173 ns against 0.8
+                                         ns; crossing pairs clk_core to clk_cfg
+                                         -0.411 ns against 0.3 ns
 flat timing  top and four slices,        8 runs pass; setup +0.073 ns (func,         PASS
              extracted                   slow corner), hold +0.023 ns (func,
                                          fast corner); 4 endpoints
                                          unconstrained, as in the block view
 ===========  ==========================  ==========================================  ======
 
-The top's scan shift, hold buffers and skew, the shift IR check, the
-survivors' proofs and the MBIST simulation on this build had not ended
-when these results were written. The slice's own skew check reads 0.525 ns
-for clk_core and clk_shift on the release build of run r27.
+The shift IR check, the survivors' proofs and the MBIST simulation on this
+build had not ended when these results were written. The hold-buffer,
+skew, shift IR and proof checks were also run by make targets on the same
+databases beside ``make signoff``'s lane, with the same results where both
+had ended. The top's skew miss stands in signoff/pending. Its worst pair
+runs from u_tracker/g_status[4].position[2], a gated clk_core register
+whose clock the ECO rounds' useful-skew and balance buffers bring to about
+5.47 ns, to u_config/u_axi/axi_rdata[2], whose clk_cfg sinks sit at 4.96 to
+5.14 ns. Sign-off's setup and hold pass on these paths.

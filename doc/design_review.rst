@@ -226,6 +226,7 @@ DR-9    slice global route, centre channel overflow                 pass
 DR-10   top clock tree with the skew and hold-buffer checks, r25    fail
 DR-10   the same on the final top of run r26                        pass
 DR-10   the same on release 1.1's final top (run r27)               pass
+DR-10   the same on release 1.2's final top (run r32)               fail
 SR-1    phase test, as DR-4                                         pass
 SR-2    timing with the 0.2 ns clk_cfg arrival spread, run r23      open
 SR-2    the same, sign-off and flat timing of run r25               pass

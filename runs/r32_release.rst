@@ -187,19 +187,32 @@ Project checks
 
 ``make signoff`` ran the project's checks on the final databases and
 netlists in its two lanes beside the top's sign-off, and flat timing after
-it. At the time of writing these had passed:
+it. The hold-buffer, skew, shift IR and proof checks were also started by
+make targets beside the lane, on the same databases, so that they would end
+before this record. At the time of writing these had ended:
 
 .. code-block:: text
 
    SIZE PASS  every level within its ceiling
    XPROP PASS  158800 checks over 400 cycles
    SCAN PASS  srch_slice: 4 chains of 857 to 858 flops
+   SCAN PASS  srch_top: 16 chains of 1391 to 1393 flops
+   HOLDBUF PASS  hold buffers take 4.10 % of the cell area
+   HOLDBUF PASS  hold buffers take 6.34 % of the cell area
+   SKEW PASS  srch_slice: every domain and phase within 0.8 ns
+   func   clk_core/clk_cfg 494 crossing paths, worst skew -0.411 ns (u_tracker/g_status[4].position[2]$_SDFF_PP0_/Q to u_config/u_axi/axi_rdata[2]$_DFFE_PN0P_/D), limit 0.30
+   SKEW FAIL  clk_core against clk_cfg: -0.411 ns on u_tracker/g_status[4].position[2]$_SDFF_PP0_/Q to u_config/u_axi/axi_rdata[2]$_DFFE_PN0P_/D
    FLAT PASS  8 runs; worst setup 0.073 ns (func slow), worst hold 0.023 ns (func fast); 503 s
 
-Both floorplan checks passed with 0 failed items, the top's with 16 chains
-of 1,391 to 1,393 flops and 12 lockup latches. The top's scan shift, hold
-buffers and skew, the shift IR check, the survivors' proofs and the MBIST
-simulation had not ended, and their results are not part of this record.
+Both floorplan checks passed with 0 failed items. Every clock domain of the
+top is within 0.8 ns (clk_core 0.789 ns), but the clk_core to clk_cfg
+crossing pairs miss their 0.3 ns bound. The ECO rounds' useful-skew and
+balance buffers bring the tracker's gated status registers to about
+5.47 ns, while clk_cfg's sinks sit at 4.96 to 5.14 ns. Release 1.1's top
+read -0.260 ns there. The closing ECO moved no clock buffer. Sign-off's setup and hold pass on these
+paths. The miss stands in signoff/pending and is not fixed in this run.
+The shift IR check, the survivors' proofs and the MBIST simulation had not
+ended, and their results are not part of this record.
 
 What failed or was not checked
 ==============================
@@ -208,6 +221,8 @@ What failed or was not checked
   signoff/pending lists, each proved to change no output ('tool:' row).
 - The bench's run time: the top's runs took 77 s and the slice's 41 s in
   sign-off beside other work, against 40 s.
+- The top's skew check on the clk_core to clk_cfg crossing pairs, -0.411 ns
+  against 0.3 ns.
 - The checks named above that had not ended when this record was written.
 - The undo in flow/scripts/eco_top.tcl still drops a cell's orientation;
   the closing ECO mends its result, and each cell is checked against its

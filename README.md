@@ -60,12 +60,12 @@ a9a2d01.
 | Slice cells | estimate 17,000, ceiling 34,000 | 23,686 without buffers and ties | r32, a9a2d01 |
 | Top cells | estimate 31,000, ceiling 62,000 | 31,007 without buffers and ties | r32, a9a2d01 |
 | Outline (die_area goal) | 1,931,600 um2 slice, 9,697,000 um2 top | 1,931,563 um2 slice, 9,696,995 um2 top (goals pass) | r32, a9a2d01 |
-| Scan chains | 16, within 5% | 16 chains of 1,391 to 1,393 flops with 12 lockup latches (floorplan check); the slice's 4 chains shift in simulation, the top's shift check had not ended when this was written | r32, a9a2d01 |
+| Scan chains | 16, within 5% | 16 chains of 1,391 to 1,393 flops, 12 lockup latches; every chain shifts on the final top and slice | r32, a9a2d01 |
 | Bench | all runs pass, under 40 s | all pass, gate-level runs included; the top's runs took 77 s and the slice's 41 s in sign-off beside other work (over, open) | r32, a9a2d01 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r32, a9a2d01 |
 | Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.39% and 98.24% | r32, a9a2d01 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | sign-off clock skew 0.752 ns; the project's skew check had not ended when this was written | r32, a9a2d01 |
-| Hold buffers | under 10% of cell area | not yet measured on this build: the check had not ended when this was written | r32, a9a2d01 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.789 ns, shift phases 0.685 to 0.738 ns; crossing pairs clk_core to clk_cfg -0.411 ns (miss, open); slice 0.532 ns | r32, a9a2d01 |
+| Hold buffers | under 10% of cell area | slice 4.10%, top 6.34% | r32, a9a2d01 |
 | Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.418% and 0.380% at 158.4 mW | r32, a9a2d01 |
 | DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r32, a9a2d01 |
 
@@ -74,18 +74,21 @@ a9a2d01.
 Release 1.2's slice is signed off: SIGNOFF PASS in run r32, with the BIST
 enable timed in all four modes. Release 1.2's top stands in SIGNOFF OPEN on
 its mutant bar alone, the 'tool:' row below: every other check of its
-sign-off passes in all four modes, the BIST enable timed. Of the project's
-checks on the final top, size, both floorplan checks, xprop, the slice's
-scan shift and flat timing pass; the top's scan shift, hold buffers, skew,
-shift IR, the proofs and the MBIST simulation had not ended when this was
-written (run record r32). Every review finding of the design review, Section
-4, has its fix in the RTL and a bench case, and each case but RR-12's failed
-on the RTL before its fix.
+sign-off passes in all four modes, the BIST enable timed. The project's
+checks on the final databases pass (size, both floorplan checks, xprop, scan
+shift at both levels, hold buffers, flat timing) but for the top's skew
+check, which reads -0.411 ns on the clk_core to clk_cfg crossing pairs
+against 0.3 ns. The shift IR check, the survivors' proofs and the MBIST
+simulation had not ended when this was written (run record r32). Every
+review finding of the design review, Section 4, has its fix in the RTL and a
+bench case, and each case but RR-12's failed on the RTL before its fix.
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
 - the top's mutant bar, 24 of 30, with a proof for each survivor (a
   'tool:' row);
+- the top's skew check on the clk_core to clk_cfg crossing pairs, -0.411 ns
+  against 0.3 ns, left by the ECO rounds' useful-skew and balance buffers;
 - the bench's run time against 40 s: the top's nine runs took 77 s and the slice's
   seven 41 s in run r32's sign-offs, beside other work;
 - RR-12's case passes on the RTL before its fix as well, so the bench does
