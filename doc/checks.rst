@@ -305,14 +305,19 @@ skew         final top, slice registers  clk_core 0.789 ns, shift phases 0.685 t
              included                    0.738 ns, clk_cfg 0.173 ns against 0.8
                                          ns; crossing pairs clk_core to clk_cfg
                                          -0.411 ns against 0.3 ns
+ir shift     final slice and top         top 0.577% (VDD) and 0.497% (VSS) at        PASS
+                                         151.77 mW against 1.5%, slice 0.089% and
+                                         0.102% against 0.5%
+mbist        final top netlist with the  20 SRAMs done, no fail bit, 14 aborted      PASS
+             final slice netlist         tests, A_BIST_EN rule kept
 flat timing  top and four slices,        8 runs pass; setup +0.073 ns (func,         PASS
              extracted                   slow corner), hold +0.023 ns (func,
                                          fast corner); 4 endpoints
                                          unconstrained, as in the block view
 ===========  ==========================  ==========================================  ======
 
-The shift IR check, the survivors' proofs and the MBIST simulation on this
-build had not ended when these results were written. The hold-buffer,
+The survivors' proofs on this build had not ended when these results were
+written. The hold-buffer,
 skew, shift IR and proof checks were also run by make targets on the same
 databases beside ``make signoff``'s lane, with the same results where both
 had ended. The top's skew miss stands in signoff/pending. Its worst pair

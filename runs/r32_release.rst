@@ -202,6 +202,8 @@ before this record. At the time of writing these had ended:
    SKEW PASS  srch_slice: every domain and phase within 0.8 ns
    func   clk_core/clk_cfg 494 crossing paths, worst skew -0.411 ns (u_tracker/g_status[4].position[2]$_SDFF_PP0_/Q to u_config/u_axi/axi_rdata[2]$_DFFE_PN0P_/D), limit 0.30
    SKEW FAIL  clk_core against clk_cfg: -0.411 ns on u_tracker/g_status[4].position[2]$_SDFF_PP0_/Q to u_config/u_axi/axi_rdata[2]$_DFFE_PN0P_/D
+   IR PASS  srch_slice and srch_top: every rail within its share at 1.25 times shift power
+   MBIST PASS  20 SRAMs done without a fail bit after 14 aborted tests, A_BIST_EN rule kept, BIST entry after 1465 cycles, March C- in 5122 cycles, build 2462 s, run 4109 s
    FLAT PASS  8 runs; worst setup 0.073 ns (func slow), worst hold 0.023 ns (func fast); 503 s
 
 Both floorplan checks passed with 0 failed items. Every clock domain of the
@@ -211,8 +213,9 @@ balance buffers bring the tracker's gated status registers to about
 5.47 ns, while clk_cfg's sinks sit at 4.96 to 5.14 ns. Release 1.1's top
 read -0.260 ns there. The closing ECO moved no clock buffer. Sign-off's setup and hold pass on these
 paths. The miss stands in signoff/pending and is not fixed in this run.
-The shift IR check, the survivors' proofs and the MBIST simulation had not
-ended, and their results are not part of this record.
+The shift IR check read 0.577% (VDD) and 0.497% (VSS) at the top at
+151.77 mW against 1.5%. The survivors' proofs had not ended, and their
+result is not part of this record.
 
 What failed or was not checked
 ==============================
