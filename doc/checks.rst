@@ -310,14 +310,14 @@ ir shift     final slice and top         top 0.577% (VDD) and 0.497% (VSS) at   
                                          0.102% against 0.5%
 mbist        final top netlist with the  20 SRAMs done, no fail bit, 14 aborted      PASS
              final slice netlist         tests, A_BIST_EN rule kept
+proofs       top RTL                     8 proofs pass, each bad task fails          PASS
 flat timing  top and four slices,        8 runs pass; setup +0.073 ns (func,         PASS
              extracted                   slow corner), hold +0.023 ns (func,
                                          fast corner); 4 endpoints
                                          unconstrained, as in the block view
 ===========  ==========================  ==========================================  ======
 
-The survivors' proofs on this build had not ended when these results were
-written. The hold-buffer,
+The survivors' eight proofs pass, each bad task failing. The hold-buffer,
 skew, shift IR and proof checks were also run by make targets on the same
 databases beside ``make signoff``'s lane, with the same results where both
 had ended. The top's skew miss stands in signoff/pending. Its worst pair

@@ -76,12 +76,11 @@ enable timed in all four modes. Release 1.2's top stands in SIGNOFF OPEN on
 its mutant bar alone, the 'tool:' row below: every other check of its
 sign-off passes in all four modes, the BIST enable timed. The project's
 checks on the final databases pass (size, both floorplan checks, xprop, scan
-shift at both levels, hold buffers, shift IR, the MBIST simulation, flat
-timing) but for the top's skew check, which reads -0.411 ns on the clk_core
-to clk_cfg crossing pairs against 0.3 ns. The survivors' proofs had not
-ended when this was written (run record r32). Every review finding of the
-design review, Section 4, has its fix in the RTL and a bench case, and each
-case but RR-12's failed on the RTL before its fix.
+shift at both levels, hold buffers, shift IR, the MBIST simulation, the
+survivors' proofs, flat timing) but for the top's skew check, which reads
+-0.411 ns on the clk_core to clk_cfg crossing pairs against 0.3 ns. Every
+review finding of the design review, Section 4, has its fix in the RTL and a
+bench case, and each case but RR-12's failed on the RTL before its fix.
 
 Open, each with its figure in signoff/pending where sign-off reads it:
 
