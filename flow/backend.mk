@@ -35,7 +35,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.stamp
 # =============================================================================
 # Routing
 # =============================================================================
-$(SLICE)/groute_final.stamp: $(SLICE)/cts.odb $(SLICE_SDCS) $(BACKEND_SETTINGS) flow/scripts/slice_droute.tcl FORCE
+$(SLICE)/groute_final.stamp: $(SLICE)/cts.odb $(SLICE_SDCS) $(BACKEND_SETTINGS) flow/scripts/slice_droute.tcl flow/scripts/diodes.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # global route has a log of its own, beside the detailed route's
@@ -139,7 +139,8 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_stage,srch_top,top_cts,$(TOP_SDC),$(TOP_ENV))
 
 $(TOP)/groute_final.stamp: $(TOP)/cts.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/top_route.tcl \
-                           flow/scripts/rebuffer_chains.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_balance.tcl FORCE
+                           flow/scripts/rebuffer_chains.tcl flow/scripts/clock_eco.tcl flow/scripts/clock_balance.tcl \
+                           flow/scripts/diodes.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/groute_final.odb: $(TOP)/groute_final.stamp

@@ -33,26 +33,30 @@ if { $route_stage == "global" } {
   set block [ord::get_db_block]
 
   # ===========================================================================
-  # Port diodes
+  # Antenna diodes
   # ===========================================================================
   # The slice abstract carries no antenna gate area, so the top's wiring to
   # a slice input is checked against no gate. Each input net gets a diode
-  # beside its pin inside the slice, which protects whatever metal the top
-  # joins to it.
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
+  # beside its pin inside the slice, and one beside each gate that it drives,
+  # so that whichever metal joins the top's wire to a gate also joins a
+  # diode. Each SRAM input gets one beside its pin (diodes.tcl). With the
+  # pin's diode alone, a strict antenna check of release 1.2's stream read
+  # Metal3 ratios of up to 833 against 200 on slice inputs.
+  source [file dirname [info script]]/diodes.tcl
+  set port_diodes 0
+  set gate_diodes 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { [$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" } {
+    if { [$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" || [$bterm getName] == "clk" } {
       continue
     }
     set box  [$bterm getBBox]
-    set inst [odb::dbInst_create $block $diode port_diode_[incr diodes]]
-    $inst setLocation [$box xMin] [expr { [$box yMin] - 4 * [$diode getHeight] }]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
+    diode_place $net [$box xMin] [expr { [$box yMin] - 4 * [$::diode_master getHeight] }] port_diode
+    incr port_diodes
+    incr gate_diodes [diodes_at_cell_loads $net input_diode]
   }
-  puts "port diodes: $diodes"
+  set sram_diodes [diodes_at_macro_inputs sram [ord::microns_to_dbu $flow_setting(MACRO_HALO)] sram_diode]
+  puts "antenna diodes: $port_diodes at ports, $gate_diodes at gates driven by ports, $sram_diodes at SRAM inputs"
   global_connect
   detailed_placement
   check_placement -verbose

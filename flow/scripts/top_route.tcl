@@ -132,7 +132,17 @@ if { $route_stage == "global" } {
       }
     }
   }
-  puts "antenna diodes: $port_diodes at ports, [expr { $diodes - $port_diodes }] at gates driven by slices"
+  set slice_gate_diodes [expr { $diodes - $port_diodes }]
+
+  # Each input of a slice and of an SRAM gets a diode beside its pin outside
+  # the macro (diodes.tcl): the top's wire is checked against no gate there,
+  # and an SRAM's own wire takes up to 41% of the ratio limit.
+  source [file dirname [info script]]/diodes.tcl
+  set halo [ord::microns_to_dbu $flow_setting(MACRO_HALO)]
+  set slice_input_diodes [diodes_at_macro_inputs block $halo slice_input_diode]
+  set sram_diodes [diodes_at_macro_inputs sram $halo sram_diode]
+  puts "antenna diodes: $port_diodes at ports, $slice_gate_diodes at gates driven by slices,\
+    $slice_input_diodes at slice inputs, $sram_diodes at SRAM inputs"
   # The anchor buffers are dont-touch, which global_connect skips
   # (ODB-0383): until run r14 their supply pins had no net in the database.
   set anchors {}
