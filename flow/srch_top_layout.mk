@@ -48,8 +48,10 @@ export TM1_PITCH           = 75.6
 export SLICE_TM1_OFFSET    = 18.88
 export TM2_WIDTH           = 10.0
 export TM2_PITCH           = 75.6
-export COLLECTOR_WIDTH     = 8.0
-export COLLECTOR_SPACING   = 2.0
+# The collector sides run the die's length side by side, so their gap keeps
+# the TopMetal spacing of lines wider than 5 um (TM2.bR, 5.0 um).
+export COLLECTOR_WIDTH     = 6.5
+export COLLECTOR_SPACING   = 5.0
 export TAP_LENGTH          = 20.0
 export M5_WIDTH            = 2.2
 export M5_PITCH            = 20.0

@@ -96,9 +96,7 @@ foreach name [dict keys $names] {
     lappend moves [list $buffer $dx $dy $distance $name [$master getName] $slew]
   }
 }
-if { [llength $moves] == 0 } {
-  error "eco_close: no buffer to move on a path within $margin ns"
-}
+puts "buffers to move: [llength $moves] on paths within $margin ns"
 
 # =============================================================================
 # Orientation of each cell against its row

@@ -39,9 +39,7 @@ if { $route_stage == "global" } {
   # a slice input is checked against no gate. Each input net gets a diode
   # beside its pin inside the slice, and one beside each gate that it drives,
   # so that whichever metal joins the top's wire to a gate also joins a
-  # diode. Each SRAM input gets one beside its pin (diodes.tcl). With the
-  # pin's diode alone, a strict antenna check of release 1.2's stream read
-  # Metal3 ratios of up to 833 against 200 on slice inputs.
+  # diode. Each SRAM input gets one beside its pin (diodes.tcl).
   source [file dirname [info script]]/diodes.tcl
   set port_diodes 0
   set gate_diodes 0
