@@ -11,7 +11,8 @@ FINAL_INPUTS := SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/fina
                 TREE_SLICE_LIB=$(SLICE_VIEWS)/srch_slice_slow.lib
 FINAL_CHECKS := check-size check-floorplan check-top-floorplan check-xprop \
                 check-scan check-scan-top check-mbist check-holdbuf check-holdbuf-top \
-                check-skew-top check-flat-timing check-ir-shift check-proofs
+                check-skew-top check-flat-timing check-ir-shift check-proofs \
+                check-antenna check-antenna-top check-topmetal-top
 
 # =============================================================================
 # Sign-off

@@ -23,7 +23,8 @@ CHECK_OPENROAD      := openroad -no_init -threads 1 -exit
 export HOLD_AREA_LIMIT_PCT SKEW_LIMIT CROSS_SKEW_LIMIT
 
 .PHONY: checks check-faults-final check-scan check-scan-top check-xprop check-size check-holdbuf check-holdbuf-top \
-        check-skew check-skew-top check-faults check-proofs
+        check-skew check-skew-top check-faults check-proofs check-antenna check-antenna-top check-antenna-fault \
+        check-topmetal-top check-topmetal-fault
 
 checks: check-size check-xprop check-scan check-holdbuf check-skew
 
@@ -59,6 +60,17 @@ check-skew-top: check-skew
 # the top's surviving mutants, each proved to change no output
 check-proofs: | $(BUILD)/.exists
 	bash tests/proofs/run.sh $(abspath $(CHECKS))/proofs
+
+# Antenna ratios of the streamed GDS, slice and SRAM layouts included
+check-antenna: | $(BUILD)/.exists
+	$(PYTHON) flow/scripts/check_antenna.py srch_slice $(SLICE)/final.gds $(CHECKS)/antenna_srch_slice
+
+check-antenna-top: | $(BUILD)/.exists
+	$(PYTHON) flow/scripts/check_antenna.py srch_top $(TOP)/final.gds $(CHECKS)/antenna_srch_top
+
+# TopMetal tables of the kit's deck with its recommended rules (TM2.bR)
+check-topmetal-top: | $(BUILD)/.exists
+	$(PYTHON_EXE) flow/scripts/check_topmetal.py srch_top $(TOP)/final.gds $(CHECKS)/topmetal_srch_top
 
 # =============================================================================
 # Bad inputs
@@ -99,5 +111,31 @@ check-faults: | $(BUILD)/.exists
 	$(call expect_fail,size_stale_estimate,$(PYTHON) flow/scripts/check_size.py srch_top \
 	    $(TOP)/synth.v 14000)
 
+# The bare wire must fail on Metal3, and the same wire with a diode on Metal1
+# must pass
+check-antenna-fault: | $(BUILD)/.exists
+	@mkdir -p $(FAULTS)
+	$(PYTHON_EXE) tests/faults/antenna_long_wire.py $(FAULTS)/antenna_long_wire.gds antenna_long_wire
+	$(PYTHON_EXE) tests/faults/antenna_long_wire.py $(FAULTS)/antenna_diode.gds antenna_diode --diode
+	$(call expect_fail,antenna_long_wire,$(PYTHON) flow/scripts/check_antenna.py antenna_long_wire \
+	    $(FAULTS)/antenna_long_wire.gds $(FAULTS)/antenna_long_wire)
+	@if ! grep -q '^Ant.b_Metal3  *1 ' $(FAULTS)/antenna_long_wire.log; then \
+	    echo "FAULT antenna_long_wire missed: no Ant.b_Metal3 marker"; exit 1; fi
+	$(PYTHON) flow/scripts/check_antenna.py antenna_diode $(FAULTS)/antenna_diode.gds $(FAULTS)/antenna_diode
+
+# Wide TopMetal2 lines 2.5 um apart must fail on TM2.bR, and the same lines
+# 5.5 um apart must pass
+check-topmetal-fault: | $(BUILD)/.exists
+	@mkdir -p $(FAULTS)
+	$(PYTHON_EXE) tests/faults/topmetal_close_lines.py $(FAULTS)/topmetal_close_lines.gds topmetal_close_lines
+	$(PYTHON_EXE) tests/faults/topmetal_close_lines.py $(FAULTS)/topmetal_spaced_lines.gds topmetal_spaced_lines --spaced
+	$(call expect_fail,topmetal_close_lines,$(PYTHON_EXE) flow/scripts/check_topmetal.py topmetal_close_lines \
+	    $(FAULTS)/topmetal_close_lines.gds $(FAULTS)/topmetal_close_lines)
+	@if ! grep -q '^ *TM2.bR unshielded  *1 ' $(FAULTS)/topmetal_close_lines.log; then \
+	    echo "FAULT topmetal_close_lines missed: no TM2.bR marker"; exit 1; fi
+	$(PYTHON_EXE) flow/scripts/check_topmetal.py topmetal_spaced_lines $(FAULTS)/topmetal_spaced_lines.gds \
+	    $(FAULTS)/topmetal_spaced_lines
+
 # The checks on the final databases, each on its own broken input
-check-faults-final: check-flat-timing-fault check-ir-shift-fault check-mbist-fault
+check-faults-final: check-flat-timing-fault check-ir-shift-fault check-mbist-fault check-antenna-fault \
+                    check-topmetal-fault
