@@ -5,7 +5,7 @@ Smeltworks-SRCH project checks
 1. Checks
 =========
 
-The project runs nine checks of its own beside the sign-off command. Each is
+The project runs eleven checks of its own beside the sign-off command. Each is
 a short script with a make target, prints one PASS or FAIL line per item and
 a verdict, and exits non-zero on a failure. A check that cannot run (a missing
 file or tool, an unparsed line, a crash or a time-out) fails. The checks read
@@ -39,6 +39,13 @@ mbist          memory BIST of the 20 SRAMs through the     every macro       ``c
 proofs         formal proofs that the top's surviving      every proof       ``check-proofs``
                mutants change no output (SymbiYosys)       passes, every
                                                            bad task fails
+antenna        cumulative antenna ratio of every gate in   200, a ratio up   ``check-antenna``,
+               the streamed GDS, slices and SRAMs          to 220 stands     ``check-antenna-top``
+               included, with diodes counted only from
+               the layer that joins them
+topmetal       the kit's TopMetal1 and TopMetal2 rules,    no marker         ``check-topmetal-top``
+               recommended rules included, on the
+               streamed top
 =============  ==========================================  ================  ========================
 
 The functional ECO on release 1.1's top (run record r28) had four checks of
@@ -227,43 +234,87 @@ Pause-IR and restarts it in that cycle. Each abort checks that segment
 buffer 0's last BIST access fell on the intended March cycle, and the two
 aborts in the done cycle must read MBIST_STAT 000001.
 
+2.9 Antenna ratios in the stream
+--------------------------------
+
+``flow/scripts/check_antenna.py`` runs the kit's KLayout antenna deck on a
+streamed GDS, in deep mode on four threads, with the SRAM layouts and, at
+the top, the slices' own layouts in place. OpenROAD's ``check_antennas``
+sees neither the wire and gates inside a slice nor the part of an SRAM
+input's wire that lies inside the macro, which takes up to 41% of the
+limit. The kit's deck counts a diode on a gate's net as protection at every
+layer, even where only a higher metal joins it. The check therefore makes a
+strict copy of the deck at run time, in the check's work folder, in which a
+layer's area is counted until a diode is joined on that layer or below. The
+limit is the technology LEF's cumulative ratio of 200. A strict ratio up to
+220 is accepted and listed, and any marker above it, or without a ratio,
+fails. A slice takes about 11 minutes and 1.7 GB.
+
+The flow places an ``sg13g2_antennanp`` beside every pin that the router
+cannot see behind: each slice input and each gate that it drives inside the
+slice, each SRAM input at both levels, each slice input at the top and each
+top gate driven by a slice. They are placed before the global route and
+legalized with the rest (``flow/scripts/diodes.tcl``).
+
+2.10 TopMetal spacing
+---------------------
+
+``flow/scripts/check_topmetal.py`` runs the kit's DRC runner on the
+streamed top with its TopMetal1 and TopMetal2 tables only and with the
+recommended rules on, which sign-off's DRC leaves out. TM2.bR asks for
+5.0 um between TopMetal2 lines where one is wider than 5.0 um over a
+parallel run of more than 50 um. The deck's own form of that rule does not
+report two wide lines side by side, because it measures TopMetal2 against
+its own wide part with shielding, so the check measures the rule once more
+without shielding, with the kit's values read at run time. Any marker of
+either fails. The collector ring's two TopMetal2 sides, 6.5 um wide, are
+5.0 um apart for this rule.
+
 3. Bad inputs
 =============
 
 Each check was seen to fail on a broken input. The inputs that change a
-netlist, a database or the RTL are kept in ``tests/faults/``, each opening
+netlist, a database or the RTL, and the generators of the two small GDS
+files, are kept in ``tests/faults/``, each opening
 with a line that names the fault, and ``make check-faults`` and
 ``make check-faults-final`` repeat them all. The following table lists them
 with the line that each check printed.
 
-======================================  =======  ==============================================
-Bad input                               Check    Result
-======================================  =======  ==============================================
-``scan_chain_cut.sed``                  scan     SCAN FAIL  chain 2 cut after 0 flops at net
-                                                 scan_in[2]
-``scan_reset_from_flop.sed``            scan     CHAIN 2 FAIL  408 wrong bits, and RESET FAIL
-                                                 asynchronous resets fell during shift
-``report_fifo_count_unreset.patch``     xprop    XPROP FAIL  rpt_valid unknown at 305.2 ns,
-                                                 and the report FIFO's output clock gate enable
-``holdbuf_padding.tcl``                 holdbuf  HOLDBUF FAIL  hold buffers take 14.24 % of
-                                                 the cell area
-placed database, no tree                holdbuf  HOLDBUF FAIL  placed.odb has no clock tree
-``skew_late_register.tcl``              skew     SKEW FAIL  func clk_core: 3.703 ns
-missing netlist                         size     SIZE FAIL  (missing file)
-top netlist with estimate 14000         size     SIZE FAIL  srch_top: estimate 14000 is
-                                                 not half the ceiling of 62000
-``flat_slice_clock_cut.sed``            flat     FLAT FAIL  func slow: 30,040 unconstrained
-                                                 endpoints that the block view constrains
-missing SPEF                            flat     FLAT FAIL  func slow: missing file
-``ir_slice_one_source.tcl``             ir       IR FAIL  srch_slice VDD: 2.025% against
-                                                 0.50%
-``mbist_table_bit_tied.sed``            mbist    MBIST FAIL  4 of 20 SRAMs: 6 slice 0 table
-                                                 2, 10 slice 1 table 2, 14 slice 2 table 2,
-                                                 18 slice 3 table 2
-``eco_slice_sram.patch``                eco      ECO FAIL: tests/faults/eco_slice_sram.patch
-                                                 touches the slice's rtl/srch_sram.sv
-release netlist, one NAND2 as a NOR2    eco      changed endpoints  2
-======================================  =======  ==============================================
+======================================  ========  ==============================================
+Bad input                               Check     Result
+======================================  ========  ==============================================
+``scan_chain_cut.sed``                  scan      SCAN FAIL  chain 2 cut after 0 flops at net
+                                                  scan_in[2]
+``scan_reset_from_flop.sed``            scan      CHAIN 2 FAIL  408 wrong bits, and RESET FAIL
+                                                  asynchronous resets fell during shift
+``report_fifo_count_unreset.patch``     xprop     XPROP FAIL  rpt_valid unknown at 305.2 ns,
+                                                  and the report FIFO's output clock gate enable
+``holdbuf_padding.tcl``                 holdbuf   HOLDBUF FAIL  hold buffers take 14.24 % of
+                                                  the cell area
+placed database, no tree                holdbuf   HOLDBUF FAIL  placed.odb has no clock tree
+``skew_late_register.tcl``              skew      SKEW FAIL  func clk_core: 3.703 ns
+missing netlist                         size      SIZE FAIL  (missing file)
+top netlist with estimate 14000         size      SIZE FAIL  srch_top: estimate 14000 is
+                                                  not half the ceiling of 62000
+``flat_slice_clock_cut.sed``            flat      FLAT FAIL  func slow: 30,040 unconstrained
+                                                  endpoints that the block view constrains
+missing SPEF                            flat      FLAT FAIL  func slow: missing file
+``ir_slice_one_source.tcl``             ir        IR FAIL  srch_slice VDD: 2.025% against
+                                                  0.50%
+``mbist_table_bit_tied.sed``            mbist     MBIST FAIL  4 of 20 SRAMs: 6 slice 0 table
+                                                  2, 10 slice 1 table 2, 14 slice 2 table 2,
+                                                  18 slice 3 table 2
+``eco_slice_sram.patch``                eco       ECO FAIL: tests/faults/eco_slice_sram.patch
+                                                  touches the slice's rtl/srch_sram.sv
+release netlist, one NAND2 as a NOR2    eco       changed endpoints  2
+``antenna_long_wire.py``                antenna   ANTENNA FAIL  antenna_long_wire: 5 of 5
+                                                  markers over 220 or without a ratio (772
+                                                  on Metal3); the same wire with a diode
+                                                  on Metal1 passes
+``topmetal_close_lines.py``             topmetal  TOPMETAL FAIL  topmetal_close_lines: 1
+                                                  marker (TM2.bR unshielded 1); the same
+                                                  lines 5.5 um apart pass
+======================================  ========  ==============================================
 
 The size check's ceiling was seen to fail on the top's own netlist of 30,919
 logic cells while the top's ceiling stood at 28,000 (runs r16 and r20),
@@ -325,3 +376,21 @@ runs from u_tracker/g_status[4].position[2], a gated clk_core register
 whose clock the ECO rounds' useful-skew and balance buffers bring to about
 5.47 ns, to u_config/u_axi/axi_rdata[2], whose clk_cfg sinks sit at 4.96 to
 5.14 ns. Sign-off's setup and hold pass on these paths.
+
+The antenna and TopMetal checks were added after release 1.2 and have not
+run on its streams. In run r33 they ran by hand on the final slice stream
+and on a stream of the top's routed database, before the ECO rounds, with
+the results below. The top's final stream had not been written when this
+was recorded.
+
+===========  ==========================  ==========================================  ======
+Check        Input                       Result                                      Status
+===========  ==========================  ==========================================  ======
+antenna      final slice stream, r33     10 markers of 200.4, all on the A_WEN       PASS
+                                         input of u_south/u_table_even's SRAM,
+                                         within 220
+antenna      routed top stream, r33      40 markers of 200 to 202 on Metal2 to       PASS
+                                         TopMetal2, within 220
+topmetal     routed top stream, r33      no marker, TM2.bR and its unshielded form   PASS
+                                         included
+===========  ==========================  ==========================================  ======

@@ -79,4 +79,7 @@ r32   srch_top    last ECO       -0.114  -0.195   +0.023  --        --    --    
 r32   srch_top    sign-off       -0.114  -0.195   +0.023  --        --    --         r32_release.rst
 r32   srch_top    closing ECO    +0.073  0        +0.023  --        0 *   --         r32_release.rst
 r32   srch_top    sign-off       +0.073  0        +0.023  --        0     996,038    r32_release.rst
+r33   srch_slice  sign-off       +0.327  0        +0.076  0         0     495,255    r33_antennas.rst
+r33   srch_top    detail route   -1.042  -18.78   -0.079  --        --    --         r33_antennas.rst
+r33   srch_top    first ECO      -0.373  -2.374   -0.099  --        --    --         r33_antennas.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

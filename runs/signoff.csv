@@ -1,19 +1,19 @@
 name,figure,value
 srch_slice,bench_pass_cycles,544
 srch_slice,bench_sweep_cycles,46908
-srch_slice,cell_area_um2,488919
+srch_slice,cell_area_um2,495255
 srch_slice,core_area_um2,1.89426e+06
 srch_slice,die_area_um2,1.93156e+06
-srch_slice,excepted_endpoints,13740
+srch_slice,excepted_endpoints,13724
 srch_slice,exceptions,10
-srch_slice,hold_slack_ns,0.063223
+srch_slice,hold_slack_ns,0.075755
 srch_slice,max_delays_ns,19.3908
 srch_slice,period_ns,8.477
-srch_slice,power_mw,32.4473
-srch_slice,setup_slack_ns,0.115684
+srch_slice,power_mw,32.5048
+srch_slice,setup_slack_ns,0.32673
 srch_slice,synth_cells,24844
-srch_slice,timed_endpoints,43792
-srch_slice,wire_length_um,1.49066e+06
+srch_slice,timed_endpoints,43784
+srch_slice,wire_length_um,1.50022e+06
 srch_top,bench_pass_cycles,544
 srch_top,bench_sweep_cycles,46908
 srch_top,cell_area_um2,996038

@@ -16,6 +16,30 @@ middle, the segment buffers and the PN table at the spine's west and east
 ends, and the Hadamard buffer along the north slices. Pictures of earlier
 stages are kept with their run records in runs/.
 
+## Since release 1.2
+
+The flow now places an antenna diode beside every pin that OpenROAD's
+antenna check cannot see behind, before the global route
+(flow/scripts/diodes.tcl). In the slice these are each input pin, each gate
+that an input drives and each SRAM input. At the top they are each slice
+input, each SRAM input, each top port and each gate that a slice drives.
+The top's collector ring has its two TopMetal2 sides 6.5 um wide and 5.0 um
+apart (they were 8 um and 2 um), for the kit's recommended rule TM2.bR. Two
+project checks read the streams for these: `make check-antenna` and
+`make check-antenna-top` (the kit's antenna deck made strict at run time),
+and `make check-topmetal-top` (the kit's TopMetal tables with the
+recommended rules).
+
+Run r33 builds this flow from an empty build folder. Its slice passes
+sign-off (SIGNOFF PASS, setup +0.327 ns, hold +0.076 ns) and the antenna
+check on its stream, with ten markers of 200.4 on one SRAM input, within
+the 220 that may stand. On a stream of the top's routed database the
+antenna check passes with 40 markers of 200 to 202, where release 1.2's
+stream read up to 833, and the TopMetal check finds nothing. The top's ECO
+rounds, sign-off and final checks had not ended when this was written, so
+release 1.2 below is still the last release with a signed-off top
+database. Run record r33 gives the figures.
+
 ## Release 1.2
 
 Release 1.2 is commit a9a2d01, built by `make signoff` from an empty build
@@ -96,6 +120,15 @@ Open, each with its figure in signoff/pending where sign-off reads it:
   a cell's orientation wrong, and the closing ECO mends it afterwards
   (run record r32).
 
+Known issues of release 1.2's stream, which sign-off does not show:
+
+| item | release 1.2 | since then (run r33) |
+|---|---|---|
+| srch_top antenna ratio (strict deck) | up to 833 against 200 on 14 top nets into slice inputs | 202 at most on the routed top, 200.4 on the final slice (pass, 220 may stand) |
+| srch_top:drc:rule/TM2.bR | 2 markers, the collector's TopMetal2 sides 2 um apart | none on the routed top (sides 5 um apart) |
+
+The final top of the current flow has not yet been streamed and checked.
+
 ## Use
 
 | command | what it does |
@@ -104,6 +137,7 @@ Open, each with its figure in signoff/pending where sign-off reads it:
 | `make slice`, `make top` | one level from RTL through placement |
 | `make test-phases` | directed test of the shift phase generator |
 | `make checks` | the project's own checks: size, four-state run, scan shift, hold buffers, skew; `make check-proofs` the survivors' proofs |
+| `make check-antenna`, `make check-antenna-top`, `make check-topmetal-top` | antenna ratios of the slice's and the top's streams by the kit's strict antenna deck, and the kit's TopMetal rules with the recommended ones on the top's stream |
 | `make layout-pictures` | pictures of both streamed layouts, drawn by KLayout, and the top's congestion map, in runs/img |
 | `make signoff` | both levels to GDS, the sign-off command at both, and every project check on the top, the survivors' proofs among them |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in build/handoff; `make handoff-tables` the integration notes' tables |
