@@ -169,7 +169,9 @@ $(TOP)/eco_last.stamp: $(TOP)/eco.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/s
 $(TOP)/eco_last.odb: $(TOP)/eco_last.stamp
 	$(call run_stage,srch_top,eco_last,$(TOP_SDC),$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_CORES),,$(TOP_ROUTE_OPENROAD))
 
-# The closing ECO moves a far buffer beside a slow driver (eco_close.tcl).
+# The closing ECO moves a far buffer beside a slow driver and puts buffers in
+# free sites for weak drivers of long wires and loaded SRAM outputs
+# (eco_close.tcl).
 $(TOP)/eco_close.stamp: $(TOP)/eco_last.odb $(TOP_SDCS) $(TOP_BACKEND_SETTINGS) flow/scripts/eco_close.tcl \
                        flow/scripts/eco_procs.tcl flow/scripts/eco_top.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
