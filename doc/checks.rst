@@ -378,19 +378,17 @@ whose clock the ECO rounds' useful-skew and balance buffers bring to about
 5.14 ns. Sign-off's setup and hold pass on these paths.
 
 The antenna and TopMetal checks were added after release 1.2 and have not
-run on its streams. In run r33 they ran by hand on the final slice stream
-and on a stream of the top's routed database, before the ECO rounds, with
-the results below. The top's final stream had not been written when this
-was recorded.
+run on its streams. In run r34 ``make signoff``'s lane ran them on the
+final slice and top streams of the current flow, with the results below.
 
 ===========  ==========================  ==========================================  ======
 Check        Input                       Result                                      Status
 ===========  ==========================  ==========================================  ======
-antenna      final slice stream, r33     10 markers of 200.4, all on the A_WEN       PASS
+antenna      final slice stream, r34     10 markers of 200.4, all on the A_WEN       PASS
                                          input of u_south/u_table_even's SRAM,
                                          within 220
-antenna      routed top stream, r33      40 markers of 200 to 202 on Metal2 to       PASS
+antenna      final top stream, r34       40 markers of 200 to 202 on Metal2 to       PASS
                                          TopMetal2, within 220
-topmetal     routed top stream, r33      no marker, TM2.bR and its unshielded form   PASS
+topmetal     final top stream, r34       no marker, TM2.bR and its unshielded form   PASS
                                          included
 ===========  ==========================  ==========================================  ======

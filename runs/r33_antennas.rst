@@ -92,15 +92,56 @@ slice's 647 s and 1.7 GB.
 
 The top's detailed route read -1.042 ns of setup at the slow corner
 (release 1.2: -0.634 ns) and the first ECO round's result -0.373 ns. The
-last round started from -0.374 ns, with hold at +0.032 ns slow and
--0.045 ns fast.
+last round ended at -0.256 ns on one endpoint, with hold at +0.037 ns slow
+and -0.002 ns fast, and the closing ECO found no far buffer to move and
+ended at -0.254 ns, hold +0.021 ns (its own extracted view). A read of the
+final database at the slow corner gives that path:
 
-Not finished
-============
+.. code-block:: text
 
-The top's last ECO round, closing ECO, finish, stream, sign-off and the
-project checks on the final databases were still running when this record
-was written. So the final top's timing, DRC, LVS, IR drop and mutants, and
-the antenna and TopMetal checks on the final stream, have no figures here.
-The antenna figures above are from the routed database, and the ECO rounds
-that follow change some nets' routes.
+   Startpoint: axi_araddr[8] (input port clocked by clk_cfg)
+   Endpoint: u_config/u_axi/axi_rdata[15]$_DFFE_PN0P_
+     2    0.138    1.748    1.414   15.589 ^ u_config/_1139_/Y (sg13g2_nor2_1)
+     8    0.070    1.111    1.477   17.066 v u_config/_1207_/Y (sg13g2_nand3_1)
+     1    0.128    1.641    1.283   20.700 ^ u_config/_1387_/Y (sg13g2_a21oi_1)
+                                    -0.254   slack (VIOLATED)
+
+The last round resized u_config/_1139_, legalization moved it beyond its
+limit in the full rows at the spine's east end, and the round's undo put
+the NOR2 of drive 1 back, which then drives 138 fF over 568 um. The closing
+ECO of this run moved only buffers, so it left the path. Run r34 mends it.
+
+Final top
+=========
+
+The top's sign-off on the final databases fails (SIGNOFF FAIL: 27 groups
+passed; failed slack and electrical; mutants open on its 'tool:' row):
+
+- setup at the slow corner, -0.228 ns on the path above, in the modes
+  func, capture and mbist, one endpoint;
+- capacitance at the slow corner, 64.46 fF against 64 fF on the Hadamard
+  buffer's A_DOUT[17], whose two loads lie 81 and 218 um away.
+
+Every other group passes, among them DRC (0 markers), LVS, IR drop
+(0.46% VDD, 0.43% VSS), hold (+0.021 ns at the fast corner) and the
+bench. The project checks on the final databases give:
+
+=======================  ======================================================
+Check                    r33 final top
+=======================  ======================================================
+flat timing              FAIL, setup -0.228 ns in func, capture and mbist slow
+                         (the same path); hold +0.008 ns
+skew (top)               FAIL, shift clk_shift3 1.001 ns and clk_core against
+                         clk_cfg +0.497 ns, as the pending row gives
+MBIST simulation         PASS, 20 SRAMs, 14 aborts
+other checks             PASS: size, both floorplans, four-state run, scan at
+                         both levels, hold buffers, IR in shift, proofs
+antenna (strict deck)    PASS, 40 markers of 200 to 202 (run by hand)
+TopMetal                 PASS, no marker (run by hand, 142 s)
+=======================  ======================================================
+
+The run's ``make signoff`` had started on commit 3f78971, before the
+antenna and TopMetal checks joined it, so those two ran by hand on
+build/srch_top/final.gds with the scripts of commit fdb4e00
+(flow/scripts/check_antenna.py and check_topmetal.py, as
+``make check-antenna-top`` and ``make check-topmetal-top`` call them).

@@ -82,4 +82,8 @@ r32   srch_top    sign-off       +0.073  0        +0.023  --        0     996,03
 r33   srch_slice  sign-off       +0.327  0        +0.076  0         0     495,255    r33_antennas.rst
 r33   srch_top    detail route   -1.042  -18.78   -0.079  --        --    --         r33_antennas.rst
 r33   srch_top    first ECO      -0.373  -2.374   -0.099  --        --    --         r33_antennas.rst
+r33   srch_top    last ECO       -0.256  -0.256   -0.002  --        --    --         r33_antennas.rst
+r33   srch_top    closing ECO    -0.254  -0.254   +0.021  --        0 *   --         r33_antennas.rst
+r33   srch_top    sign-off       -0.228  -0.228   +0.021  --        0     1,003,116  r33_antennas.rst
+r34   srch_top    closing ECO    +0.102  0        +0.020  --        0 *   --         r34_closing_eco.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

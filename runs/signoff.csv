@@ -16,19 +16,19 @@ srch_slice,timed_endpoints,43784
 srch_slice,wire_length_um,1.50022e+06
 srch_top,bench_pass_cycles,544
 srch_top,bench_sweep_cycles,46908
-srch_top,cell_area_um2,996038
+srch_top,cell_area_um2,1.00322e+06
 srch_top,core_area_um2,9.42947e+06
 srch_top,die_area_um2,9.697e+06
-srch_top,excepted_endpoints,32820
+srch_top,excepted_endpoints,32840
 srch_top,exceptions,20
-srch_top,hold_slack_ns,0.02323
+srch_top,hold_slack_ns,0.019733
 srch_top,max_delays_ns,45.431
 srch_top,period_ns,8.477
-srch_top,power_mw,158.378
-srch_top,setup_slack_ns,0.072813
+srch_top,power_mw,158.734
+srch_top,setup_slack_ns,0.101722
 srch_top,synth_cells,32628
-srch_top,timed_endpoints,104553
-srch_top,wire_length_um,4.22303e+06
+srch_top,timed_endpoints,104563
+srch_top,wire_length_um,4.23916e+06
 srch_top_eco,bench_pass_cycles,544
 srch_top_eco,bench_sweep_cycles,46912
 srch_top_eco,cell_area_um2,1.0018e+06

@@ -10,7 +10,7 @@ It is built in IHP SG13G2 at 117.96 MHz as four hardened search slices
 
 <img src="runs/img/srch_top_layout.png" alt="Top layout as streamed" width="400">
 
-Release 1.2's top as streamed in run r32 and drawn by KLayout (`make
+The top as streamed in run r34 and drawn by KLayout (`make
 layout-pictures`): the four slices, each with its table bar across its
 middle, the segment buffers and the PN table at the spine's west and east
 ends, and the Hadamard buffer along the north slices. Pictures of earlier
@@ -30,15 +30,18 @@ project checks read the streams for these: `make check-antenna` and
 and `make check-topmetal-top` (the kit's TopMetal tables with the
 recommended rules).
 
-Run r33 builds this flow from an empty build folder. Its slice passes
-sign-off (SIGNOFF PASS, setup +0.327 ns, hold +0.076 ns) and the antenna
-check on its stream, with ten markers of 200.4 on one SRAM input, within
-the 220 that may stand. On a stream of the top's routed database the
-antenna check passes with 40 markers of 200 to 202, where release 1.2's
-stream read up to 833, and the TopMetal check finds nothing. The top's ECO
-rounds, sign-off and final checks had not ended when this was written, so
-release 1.2 below is still the last release with a signed-off top
-database. Run record r33 gives the figures.
+Run r33 builds this flow from an empty build folder, and run r34 continues
+its build with a closing ECO that puts buffers into free sites that it
+finds itself, for weak gates on long wires and for loaded SRAM outputs
+(flow/scripts/eco_close.tcl). The slice passes sign-off (SIGNOFF PASS,
+setup +0.327 ns, hold +0.076 ns, r33). The top stands in SIGNOFF OPEN on
+the mutants' 'tool:' row alone, as release 1.2's did, with setup
++0.102 ns, hold +0.020 ns, no DRC marker and LVS clean (r34). On the final
+streams the antenna check passes with ratios up to 200.4 in the slice and
+202 at the top, where release 1.2's top read up to 833, and the
+TopMetal check finds no marker. The top's crossing-pair skew miss stands
+as before. Release 1.2 below is still the last release; run records r33
+and r34 give the figures.
 
 ## Release 1.2
 
@@ -122,12 +125,10 @@ Open, each with its figure in signoff/pending where sign-off reads it:
 
 Known issues of release 1.2's stream, which sign-off does not show:
 
-| item | release 1.2 | since then (run r33) |
+| item | release 1.2 | since then (run r34, final streams) |
 |---|---|---|
-| srch_top antenna ratio (strict deck) | up to 833 against 200 on 14 top nets into slice inputs | 202 at most on the routed top, 200.4 on the final slice (pass, 220 may stand) |
-| srch_top:drc:rule/TM2.bR | 2 markers, the collector's TopMetal2 sides 2 um apart | none on the routed top (sides 5 um apart) |
-
-The final top of the current flow has not yet been streamed and checked.
+| srch_top antenna ratio (strict deck) | up to 833 against 200 on 14 top nets into slice inputs | 202 at most, 40 markers, within the 220 that may stand (pass); the slice 200.4 at most, 10 markers on one SRAM input (pass) |
+| srch_top:drc:rule/TM2.bR | 2 markers, the collector's TopMetal2 sides 2 um apart | none (pass); the sides are 6.5 um wide and 5.0 um apart |
 
 ## Use
 
