@@ -86,4 +86,6 @@ r33   srch_top    last ECO       -0.256  -0.256   -0.002  --        --    --    
 r33   srch_top    closing ECO    -0.254  -0.254   +0.021  --        0 *   --         r33_antennas.rst
 r33   srch_top    sign-off       -0.228  -0.228   +0.021  --        0     1,003,116  r33_antennas.rst
 r34   srch_top    closing ECO    +0.102  0        +0.020  --        0 *   --         r34_closing_eco.rst
+r34   srch_top    sign-off       +0.102  0        +0.020  --        0     1,003,222  r34_closing_eco.rst
+r35   srch_top    mutants        --      --       --      --        --    --         r35_rebuild.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================
