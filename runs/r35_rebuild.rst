@@ -24,5 +24,49 @@ open with its 'tool:' reason.
 Rebuild
 =======
 
-``make signoff`` started from an empty build/ folder. Its results are
-not yet recorded here.
+``make signoff`` (NUM_CORES 4, SIGNOFF_CORES 8) started from an empty
+build/ folder at the same time as the mutants check above. Every stage
+ran, since nothing was built; the top's stages took 5,975 s from
+synthesis to the stream, 1,877 s of it in detailed routing.
+
+The stages gave run r34's figures. The closing ECO added the same six
+buffers in free sites, and its own extraction read the same slacks:
+
+.. code-block:: text
+
+   eco_close, after
+   slow setup wns   0.102 tns     0.000  hold wns   0.037 tns     0.000
+   fast setup wns   1.765 tns     0.000  hold wns   0.020 tns     0.000
+
+Both sign-offs wrote runs/signoff.csv with exactly the rows that run
+r33 (slice) and run r34 (top) had written:
+
+==========================  ========================  ========================
+Figure                      srch_slice                srch_top
+==========================  ========================  ========================
+Sign-off                    PASS, 29 groups           OPEN, 29 groups pass;
+                                                      mutants' 'tool:' row
+Setup, slow corner          +0.327 ns                 +0.102 ns
+Hold, fast corner           +0.076 ns                 +0.020 ns
+Cell area                   495,255 um2               1,003,222 um2
+Power (workload, typical)   32.51 mW                  158.73 mW
+Mutants over all modules    --                        24 of 30, control 15
+                                                      of 20 (3,977 s)
+==========================  ========================  ========================
+
+The project checks on the final databases ran as ``make signoff`` runs
+them:
+
+=======================  ======================================================
+Check                    r35
+=======================  ======================================================
+flat timing              PASS, 8 runs, setup +0.102 ns (func slow), hold
+                         +0.008 ns (func fast), 463 s
+MBIST simulation         PASS, 20 SRAMs, 14 aborts, build 2,286 s, run 3,309 s
+antenna, slice stream    PASS, 10 markers of 200.4 on one SRAM input
+                         (495 s of KLayout time)
+skew (top)               FAIL, shift clk_shift3 1.002 ns and clk_core against
+                         clk_cfg +0.497 ns, as the pending row gives
+other checks             PASS: size, both floorplans, four-state run, scan at
+                         both levels, hold buffers, IR in shift, proofs
+=======================  ======================================================

@@ -88,4 +88,7 @@ r33   srch_top    sign-off       -0.228  -0.228   +0.021  --        0     1,003,
 r34   srch_top    closing ECO    +0.102  0        +0.020  --        0 *   --         r34_closing_eco.rst
 r34   srch_top    sign-off       +0.102  0        +0.020  --        0     1,003,222  r34_closing_eco.rst
 r35   srch_top    mutants        --      --       --      --        --    --         r35_rebuild.rst
+r35   srch_slice  sign-off       +0.327  0        +0.076  0         0     495,255    r35_rebuild.rst
+r35   srch_top    closing ECO    +0.102  0        +0.020  --        0 *   --         r35_rebuild.rst
+r35   srch_top    sign-off       +0.102  0        +0.020  --        0     1,003,222  r35_rebuild.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

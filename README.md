@@ -40,8 +40,10 @@ the mutants' 'tool:' row alone, as release 1.2's did, with setup
 streams the antenna check passes with ratios up to 200.4 in the slice and
 202 at the top, where release 1.2's top read up to 833, and the
 TopMetal check finds no marker. The top's crossing-pair skew miss stands
-as before. Release 1.2 below is still the last release; run records r33
-and r34 give the figures.
+as before. Run r35 rebuilt both levels with `make signoff` from an empty
+build folder on commit 7fbe6ce, and both sign-offs wrote the same figures.
+Release 1.2 below is still the last release; run records r33 to r35 give
+the figures.
 
 ## Release 1.2
 
