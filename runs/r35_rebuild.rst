@@ -65,8 +65,18 @@ flat timing              PASS, 8 runs, setup +0.102 ns (func slow), hold
 MBIST simulation         PASS, 20 SRAMs, 14 aborts, build 2,286 s, run 3,309 s
 antenna, slice stream    PASS, 10 markers of 200.4 on one SRAM input
                          (495 s of KLayout time)
+antenna, top stream      PASS, 40 markers of 200 to 202.1 on Metal2 to
+                         TopMetal2, within 220 (1,352 s of KLayout time)
+TopMetal, top stream     PASS, no marker, TM2.bR and its unshielded form
+                         included
 skew (top)               FAIL, shift clk_shift3 1.002 ns and clk_core against
                          clk_cfg +0.497 ns, as the pending row gives
 other checks             PASS: size, both floorplans, four-state run, scan at
                          both levels, hold buffers, IR in shift, proofs
 =======================  ======================================================
+
+``make signoff`` ended in MAKE SIGNOFF FAIL on check-skew-top alone, the
+miss that release 1.2 has and that stands in signoff/pending. The
+slacks, areas, powers, antenna ratios and marker counts above are the
+ones that runs r33 and r34 gave. The skew check's shift figure read
+1.002 ns, where run r34's read 1.001 ns, and the run times differ.
