@@ -257,3 +257,148 @@ proc pad_late_branch { clock node block_insertion margin } {
   }
   return [pad_node $node $delay $::balance_step "late_[incr ::balance_index]"]
 }
+
+# =============================================================================
+# Clock crossings and the cfg mux
+# =============================================================================
+# Measures shared by the clock ECO (clock_eco.tcl) and the last ECO round's
+# clk_cfg centring (eco_top.tcl, eco_centre_cfg).
+
+proc pin_arrival { inst_name pin_name } {
+  return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+}
+
+proc instance_of { pin_name } {
+  return [join [lrange [split $pin_name /] 0 end-1] /]
+}
+
+# Crossing pairs between clk_core and clk_cfg as the skew check counts them:
+# capture arrival less launch arrival, a slice's inner range added where a
+# pair ends or starts in a slice. Each comes as {clk_cfg less clk_core, the
+# clk_core register or slice}.
+proc crossing_pairs { inner } {
+  set arrivals [dict create]
+  foreach clock { clk_core clk_cfg } {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if { [get_property [$pin instance] ref_name] == "srch_slice" } {
+        dict set arrivals $cell [list [expr { $arrival + [lindex $inner 0] }] [expr { $arrival + [lindex $inner 1] }]]
+      } else {
+        dict set arrivals $cell [list $arrival $arrival]
+      }
+    }
+  }
+  set pairs {}
+  foreach { from to } { clk_core clk_cfg clk_cfg clk_core } {
+    # at the slow corner, as its arrivals: across both corners the hold
+    # paths are the fast corner's
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+                    -corner slow -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      set end [get_full_name [get_property $path endpoint]]
+      if { [regexp {/(SCD|SCE|GATE|scan_in\[[0-9]+\])$} $end] } {
+        continue
+      }
+      set start_cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+      set end_cell   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      if { ![dict exists $arrivals $start_cell] } {
+        error "clock crossing: crossing register $start_cell has no clock arrival"
+      }
+      lassign [dict get $arrivals $start_cell] start_low start_high
+      set capture [expr { [$path target_clk_delay] * 1e9 }]
+      set end_low $capture
+      set end_high $capture
+      if { [dict exists $arrivals $end_cell] && [lindex [dict get $arrivals $end_cell] 0] != [lindex [dict get $arrivals $end_cell] 1] } {
+        set end_low  [expr { $capture + [lindex $inner 0] }]
+        set end_high [expr { $capture + [lindex $inner 1] }]
+      }
+      set sign [expr { $from == "clk_core" ? 1.0 : -1.0 }]
+      set core [expr { $from == "clk_core" ? $start_cell : $end_cell }]
+      foreach skew [list [expr { $end_high - $start_low }] [expr { $end_low - $start_high }]] {
+        lappend pairs [list [expr { $sign * $skew }] $core]
+      }
+    }
+  }
+  if { [llength $pairs] == 0 } {
+    error "clock crossing: no crossing path between clk_core and clk_cfg"
+  }
+  return $pairs
+}
+
+# the chain of pad buffers from the mux output, in order
+proc cfg_chain { mux } {
+  set chain {}
+  set net [[$mux findITerm X] getNet]
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 || ![string match "*clkbuf_cfg_pad_*" [[[lindex $loads 0] getInst] getName]] } {
+      return $chain
+    }
+    set pad [[lindex $loads 0] getInst]
+    lappend chain $pad
+    set net [[$pad findITerm X] getNet]
+  }
+}
+
+# The SDC's source latency lines, which the measures above leave out as the
+# skew check does; each caller sets them again at its end.
+proc source_latency_lines { } {
+  set lines {}
+  set clocks_sdc [file dirname $::env(SDC_FILE)]/${::level}_clocks.sdc
+  set handle [open $clocks_sdc r]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*(set_clock_latency -source .*)$} $line -> command] } {
+      lappend lines $command
+    }
+  }
+  close $handle
+  if { [llength $lines] == 0 } {
+    error "clock crossing: no source latency in $clocks_sdc"
+  }
+  return $lines
+}
+
+# Buffers of one cell ahead of a clock mux input, each named
+# clkbuf_<prefix>_<k> at the pin
+proc add_pads_ahead { iterm count cell prefix } {
+  set box [$iterm getBBox]
+  for { set k 0 } { $k < $count } { incr k } {
+    insert_buffer -buffer_cell $cell -load_pins [iterm_pin $iterm] \
+      -buffer_name clkbuf_${prefix}_$k -net_name clknet_${prefix}_$k \
+      -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]]
+  }
+}
+
+# Up to count pad buffers taken from ahead of a clock mux input, the nearest
+# first, each joining its loads to its input net; a buffer whose name does
+# not match the pattern stops it. Returns the number taken.
+proc remove_pads_ahead { iterm count pattern } {
+  for { set k 0 } { $k < $count } { incr k } {
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver [$candidate getInst]
+      }
+    }
+    if { $driver == "NULL" || ![string match $pattern [$driver getName]] } {
+      return $k
+    }
+    set in_net  [[$driver findITerm A] getNet]
+    set out_net [[$driver findITerm X] getNet]
+    foreach load [$out_net getITerms] {
+      if { [$load isInputSignal] } {
+        $load disconnect
+        $load connect $in_net
+      }
+    }
+    dict unset ::eco_touched [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $out_net
+  }
+  return $count
+}

@@ -51,14 +51,6 @@ proc eco_touch { inst } {
   dict set ::eco_touched [$inst getName] 1
 }
 
-proc pin_arrival { inst_name pin_name } {
-  return [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
-}
-
-proc instance_of { pin_name } {
-  return [join [lrange [split $pin_name /] 0 end-1] /]
-}
-
 # The root (a clock mux) above a node of the last clock_tree_map, and the
 # padding planned on the way up
 proc sink_root { sink } {
@@ -101,73 +93,9 @@ proc root_range { root } {
   return [list $low $high]
 }
 
-# Crossing pairs between clk_core and clk_cfg as the skew check counts them:
-# capture arrival less launch arrival, a slice's inner range added where a
-# pair ends or starts in a slice. Each comes as {clk_cfg less clk_core, the
-# clk_core register or slice}.
-proc crossing_pairs { inner } {
-  set arrivals [dict create]
-  foreach clock { clk_core clk_cfg } {
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      set cell [get_full_name [get_cells -of_objects $pin]]
-      if { [get_property [$pin instance] ref_name] == "srch_slice" } {
-        dict set arrivals $cell [list [expr { $arrival + [lindex $inner 0] }] [expr { $arrival + [lindex $inner 1] }]]
-      } else {
-        dict set arrivals $cell [list $arrival $arrival]
-      }
-    }
-  }
-  set pairs {}
-  foreach { from to } { clk_core clk_cfg clk_cfg clk_core } {
-    # at the slow corner, as its arrivals: across both corners the hold
-    # paths are the fast corner's
-    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
-                    -corner slow -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
-      set end [get_full_name [get_property $path endpoint]]
-      if { [regexp {/(SCD|SCE|GATE|scan_in\[[0-9]+\])$} $end] } {
-        continue
-      }
-      set start_cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-      set end_cell   [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-      if { ![dict exists $arrivals $start_cell] } {
-        error "clock eco: crossing register $start_cell has no clock arrival"
-      }
-      lassign [dict get $arrivals $start_cell] start_low start_high
-      set capture [expr { [$path target_clk_delay] * 1e9 }]
-      set end_low $capture
-      set end_high $capture
-      if { [dict exists $arrivals $end_cell] && [lindex [dict get $arrivals $end_cell] 0] != [lindex [dict get $arrivals $end_cell] 1] } {
-        set end_low  [expr { $capture + [lindex $inner 0] }]
-        set end_high [expr { $capture + [lindex $inner 1] }]
-      }
-      set sign [expr { $from == "clk_core" ? 1.0 : -1.0 }]
-      set core [expr { $from == "clk_core" ? $start_cell : $end_cell }]
-      foreach skew [list [expr { $end_high - $start_low }] [expr { $end_low - $start_high }]] {
-        lappend pairs [list [expr { $sign * $skew }] $core]
-      }
-    }
-  }
-  if { [llength $pairs] == 0 } {
-    error "clock eco: no crossing path between clk_core and clk_cfg"
-  }
-  return $pairs
-}
-
 # Source latencies are left out of every arrival here, as in the skew check;
 # the SDC's own lines are set again at the end.
-set latency_lines {}
-set clocks_sdc [file dirname $::env(SDC_FILE)]/${level}_clocks.sdc
-set handle [open $clocks_sdc r]
-foreach line [split [read $handle] "\n"] {
-  if { [regexp {^\s*(set_clock_latency -source .*)$} $line -> command] } {
-    lappend latency_lines $command
-  }
-}
-close $handle
-if { [llength $latency_lines] == 0 } {
-  error "clock eco: no source latency in $clocks_sdc"
-}
+set latency_lines [source_latency_lines]
 foreach clock [all_clocks] {
   set_clock_latency -source 0 $clock
 }
@@ -220,25 +148,6 @@ set mux  [$block findInst u_cfg_mux/u_cell]
 set group_mux {g_group_clock\[3\].u_mux/u_cell}
 if { $mux == "NULL" || [$block findInst $group_mux] == "NULL" } {
   error "clock eco: cfg mux or phase 3 group mux not found"
-}
-# the chain of pad buffers from the mux output, in order
-proc cfg_chain { mux } {
-  set chain {}
-  set net [[$mux findITerm X] getNet]
-  while { 1 } {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    if { [llength $loads] != 1 || ![string match "*clkbuf_cfg_pad_*" [[[lindex $loads 0] getInst] getName]] } {
-      return $chain
-    }
-    set pad [[lindex $loads 0] getInst]
-    lappend chain $pad
-    set net [[$pad findITerm X] getNet]
-  }
 }
 set chain [cfg_chain $mux]
 set count [llength $chain]
@@ -325,35 +234,10 @@ if { $moved > 0 } {
 # 3. buffers added ahead of the functional input, or taken from there
 set a0 [$mux findITerm A0]
 if { $extra > 0 } {
-  set box [$a0 getBBox]
-  for { set k 0 } { $k < $extra } { incr k } {
-    insert_buffer -buffer_cell $clock_eco_pad -load_pins [iterm_pin $a0] \
-      -buffer_name clkbuf_cfg_eco_$k -net_name clknet_cfg_eco_$k \
-      -location [list [expr { [$box xCenter] / 1000.0 }] [expr { [$box yCenter] / 1000.0 }]]
-  }
+  add_pads_ahead $a0 $extra $clock_eco_pad cfg_eco
 } elseif { $extra < 0 } {
-  # the buffer nearest the mux input goes, its loads joined to its input net
-  for { set k 0 } { $k < -$extra } { incr k } {
-    set driver "NULL"
-    foreach iterm [[$a0 getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "NULL" || ![string match "*clkbuf_cfg_pad_*" [$driver getName]] } {
-      error "clock eco: no pad buffer ahead of the cfg mux to take away"
-    }
-    set in_net  [[$driver findITerm A] getNet]
-    set out_net [[$driver findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-    }
-    dict unset ::eco_touched [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $out_net
+  if { [remove_pads_ahead $a0 [expr { -$extra }] "*clkbuf_cfg_pad_*"] < -$extra } {
+    error "clock eco: no pad buffer ahead of the cfg mux to take away"
   }
 }
 

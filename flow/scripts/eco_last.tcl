@@ -9,10 +9,11 @@
 # delay back from the tracker's pn_i and pn_q registers that setup repair
 # had counted on. This stage reads the ECO's database, extracts it, and
 # repairs what is left the same way, with the useful-skew buffers allowed
-# the 100 um of the other delay cells, in up to three passes. It adds no
-# clock padding: the skew was balanced in the rounds before. In a trial
+# the 100 um of the other delay cells, in up to three passes. In a trial
 # of one pass on r22's ECO it left setup at -0.152 ns and hold at -0.084 ns
-# on one scan input.
+# on one scan input. Of the clocks, each pass sets only clk_cfg against the
+# phase 3 group and against clk_core (eco_top.tcl, eco_cfg_plan), ahead of
+# its repairs, since the rounds before move both after their clock ECO.
 
 source [file dirname [info script]]/common.tcl
 if { [info exists ::env(ROUTE_THREADS)] } {
@@ -162,8 +163,8 @@ set_false_path -through [get_pins $shift_select_pin]
 set ::eco_last_setup_margin 0.2
 #
 # Up to three passes, each on the extraction of the one before; a later
-# one runs only while setup or hold fails in the repair's view. In run r22
-# two passes left the second's reroute unmeasured, and sign-off read
+# one runs only while setup or hold fails in the repair's view or clk_cfg
+# is to be set again. In run r22 two passes left the second's reroute unmeasured, and sign-off read
 # -0.010 ns where that pass had repaired to +0.080 ns.
 set passes 3
 set odb $build_dir/eco.odb
@@ -178,13 +179,15 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   report_corners
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
-  if { $pass > 1 && $setup >= 0 && $hold >= 0 } {
+  set cfg_plan [eco_cfg_plan]
+  if { $pass > 1 && $setup >= 0 && $hold >= 0 && $cfg_plan == {0 0} } {
     break
   }
 
   set ::eco_touched [dict create]
   set before [snapshot]
   global_route -start_incremental
+  eco_cfg_apply $cfg_plan $pass
   upsize_reset_tree
   repair_design -slew_margin 10 -cap_margin 20
   eco_repeat_long_nets

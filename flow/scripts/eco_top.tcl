@@ -474,6 +474,124 @@ proc eco_useful_skew { } {
 }
 
 # -----------------------------------------------------------------------------
+# clk_cfg against phase 3 and against clk_core
+# -----------------------------------------------------------------------------
+# The clk_cfg registers take phase 3 in shift mode through the cfg mux, and
+# clk_cfg in func mode through its functional input. The clock ECO sets
+# both once, ahead of the ECO's first round (clock_eco.tcl); the leaf
+# buffers, padding and useful skew that follow move clk_core and the phase
+# 3 group, and nothing set clk_cfg against them again. The last round
+# measures both on each pass's extraction, before its edits, and sets them:
+# - Shift: the clk_cfg registers' range behind the cfg mux is centred in
+#   the phase 3 group's range behind its own mux, by buffers ahead of the
+#   cfg mux's shift input (A1), which delay clk_cfg in shift mode only.
+#   Both muxes take phase 3 from one buffer net, so the mux outputs stand
+#   for the phase's source, as in the clock ECO. Nothing changes while the
+#   clk_cfg range lies inside the group's.
+# - Func: the crossing pairs' skew (clk_cfg less clk_core) is centred on
+#   zero by buffers added ahead of the functional input (A0), or taken from
+#   there, when its worst value is beyond the aim and the change brings it
+#   nearer. This changes clk_cfg in func mode only.
+# Each buffer counts at the mean delay of the pad chain behind the cfg mux.
+# The func view does not see the buffers at the shift input, so those of
+# earlier passes are counted in by number.
+set ::cfg_centre_pad sg13g2_buf_4
+set ::cfg_cross_aim  0.25
+
+# The pad buffers in a row ahead of a pin whose names match the pattern
+proc pads_ahead { iterm pattern } {
+  set count 0
+  while { 1 } {
+    set driver [eco_net_driver [$iterm getNet]]
+    if { $driver == "NULL" || ![string match $pattern [[$driver getInst] getName]] } {
+      return $count
+    }
+    incr count
+    set iterm [[$driver getInst] findITerm A]
+  }
+}
+proc eco_cfg_plan { } {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_cfg_mux/u_cell]
+  set group_mux {g_group_clock\[3\].u_mux/u_cell}
+  if { $mux == "NULL" || [$block findInst $group_mux] == "NULL" } {
+    error "cfg centring: cfg mux or phase 3 group mux not found"
+  }
+  set chain [cfg_chain $mux]
+  if { [llength $chain] == 0 } {
+    error "cfg centring: no pad buffers behind the cfg mux"
+  }
+  set inner [view_insertion $::env(SLICE_VIEWS)/srch_slice_slow.lib]
+  set latency_lines [source_latency_lines]
+  foreach clock [all_clocks] {
+    set_clock_latency -source 0 $clock
+  }
+  eco_func_case 1
+  set step [expr { ([pin_arrival [[lindex $chain end] getName] X] - [pin_arrival u_cfg_mux/u_cell X]) / [llength $chain] }]
+  clock_tree_map clk_core $inner
+  set origin [pin_arrival $group_mux X]
+  lassign [dict get $::tree_range $group_mux] group_low group_high
+  set group_low  [expr { $group_low - $origin }]
+  set group_high [expr { $group_high - $origin }]
+  clock_tree_map clk_cfg {0 0}
+  set origin [pin_arrival u_cfg_mux/u_cell X]
+  lassign [dict get $::tree_range u_cfg_mux/u_cell] cfg_low cfg_high
+  set cfg_low  [expr { $cfg_low - $origin }]
+  set cfg_high [expr { $cfg_high - $origin }]
+  set cross_low 1e9
+  set cross_high -1e9
+  foreach pair [crossing_pairs $inner] {
+    set cross_low  [expr { min($cross_low, [lindex $pair 0]) }]
+    set cross_high [expr { max($cross_high, [lindex $pair 0]) }]
+  }
+  eco_func_case 0
+  foreach command $latency_lines {
+    eval $command
+  }
+
+  set shifted [pads_ahead [$mux findITerm A1] "*clkbuf_cfg_shift_*"]
+  set cfg_low  [expr { $cfg_low + $shifted * $step }]
+  set cfg_high [expr { $cfg_high + $shifted * $step }]
+  set shift_pads 0
+  if { $cfg_low < $group_low || $cfg_high > $group_high } {
+    set late [expr { ($group_low + $group_high - $cfg_low - $cfg_high) / 2.0 }]
+    set shift_pads [expr { max(-$shifted, int(round($late / $step))) }]
+  }
+  set worst [expr { max(abs($cross_low), abs($cross_high)) }]
+  set func_pads [expr { int(round(-($cross_low + $cross_high) / 2.0 / $step)) }]
+  set moved [expr { max(abs($cross_low + $func_pads * $step), abs($cross_high + $func_pads * $step)) }]
+  if { $worst <= $::cfg_cross_aim || $moved >= $worst } {
+    set func_pads 0
+  }
+  puts [format "cfg centring: behind their muxes, phase 3 group %.3f to %.3f ns, clk_cfg %.3f to %.3f ns with %d pads at the shift input; %+d pads there" \
+    $group_low $group_high $cfg_low $cfg_high $shifted $shift_pads]
+  puts [format "cfg centring: crossing pairs, clk_cfg less clk_core %.3f to %.3f ns; %+d pads at the functional input, pads of %.3f ns" \
+    $cross_low $cross_high $func_pads $step]
+  return [list $shift_pads $func_pads]
+}
+
+# The plan's buffers, put in or taken out; pad names carry the pass
+proc eco_cfg_apply { plan pass } {
+  lassign $plan shift_pads func_pads
+  set mux [[ord::get_db_block] findInst u_cfg_mux/u_cell]
+  foreach { pads pin prefix pattern } [list $shift_pads A1 cfg_shift_$pass "*clkbuf_cfg_shift_*" \
+                                           $func_pads A0 cfg_func_$pass "*clkbuf_cfg_*"] {
+    set iterm [$mux findITerm $pin]
+    if { $pads > 0 } {
+      add_pads_ahead $iterm $pads $::cfg_centre_pad $prefix
+    } elseif { $pads < 0 } {
+      set taken [remove_pads_ahead $iterm [expr { -$pads }] $pattern]
+      if { $taken < -$pads } {
+        puts "cfg centring: only $taken of [expr { -$pads }] pads ahead of $pin to take away"
+      }
+    }
+    if { $pads != 0 } {
+      dict set ::eco_touched [$mux getName] 1
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Port antennas
 # -----------------------------------------------------------------------------
 # The clock, reset and test ports stand at the south edge, at the foot of the
