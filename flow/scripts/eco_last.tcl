@@ -180,6 +180,18 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
   set cfg_plan [eco_cfg_plan]
+  # After the first pass, buffers are only added at the shift input. A
+  # buffer is taken out only ahead of the session's first detailed route:
+  # in run r36 the third pass took out a pad that the second had put in and
+  # routed, and the detailed router stopped on signal 11 in its pin access
+  # (FlexPA) when it rerouted the changes. The crossing pairs are set in the
+  # first pass alone: the other edits of a pass moved them by 0.018 ns in
+  # run r36, and the second pass's pad, planned to bring their worst value
+  # from 0.403 to 0.394 ns, turned the third pass's plan round at 0.412 ns.
+  if { $pass > 1 } {
+    set cfg_plan [list [expr { max(0, [lindex $cfg_plan 0]) }] 0]
+    puts "cfg centring: pass $pass applies $cfg_plan"
+  }
   if { $pass > 1 && $setup >= 0 && $hold >= 0 && $cfg_plan == {0 0} } {
     break
   }
