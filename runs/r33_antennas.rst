@@ -132,7 +132,8 @@ Check                    r33 final top
 flat timing              FAIL, setup -0.228 ns in func, capture and mbist slow
                          (the same path); hold +0.008 ns
 skew (top)               FAIL, shift clk_shift3 1.001 ns and clk_core against
-                         clk_cfg +0.497 ns, as the pending row gives
+                         clk_cfg +0.497 ns; release 1.2 read every
+                         phase within 0.8 ns and -0.411 ns on the pairs
 MBIST simulation         PASS, 20 SRAMs, 14 aborts
 other checks             PASS: size, both floorplans, four-state run, scan at
                          both levels, hold buffers, IR in shift, proofs

@@ -108,11 +108,13 @@ TopMetal, top stream     PASS, no marker, TM2.bR and its unshielded form
                          included
 MBIST simulation         PASS, 20 SRAMs, 14 aborts, build 2,707 s, run 4,102 s
 skew (top)               FAIL, shift clk_shift3 1.001 ns and clk_core against
-                         clk_cfg +0.497 ns, as the pending row gives
+                         clk_cfg +0.497 ns; release 1.2 read every
+                         phase within 0.8 ns and -0.411 ns on the pairs
 other checks             PASS: size, both floorplans, four-state run, scan at
                          both levels, hold buffers, IR in shift, proofs
 =======================  ======================================================
 
-The top's skew miss is the one that release 1.2 had, and stands in
-signoff/pending. The layout pictures in runs/img were drawn from these
+The top's skew check misses on a shift phase that release 1.2 met, and
+on the crossing pairs by more than release 1.2's miss; signoff/pending
+listed neither figure (run record r36 takes this up). The layout pictures in runs/img were drawn from these
 streams (``make layout-pictures``).

@@ -70,13 +70,15 @@ antenna, top stream      PASS, 40 markers of 200 to 202.1 on Metal2 to
 TopMetal, top stream     PASS, no marker, TM2.bR and its unshielded form
                          included
 skew (top)               FAIL, shift clk_shift3 1.002 ns and clk_core against
-                         clk_cfg +0.497 ns, as the pending row gives
+                         clk_cfg +0.497 ns; release 1.2 read every
+                         phase within 0.8 ns and -0.411 ns on the pairs
 other checks             PASS: size, both floorplans, four-state run, scan at
                          both levels, hold buffers, IR in shift, proofs
 =======================  ======================================================
 
-``make signoff`` ended in MAKE SIGNOFF FAIL on check-skew-top alone, the
-miss that release 1.2 has and that stands in signoff/pending. The
+``make signoff`` ended in MAKE SIGNOFF FAIL on check-skew-top alone, whose
+figures are worse than release 1.2's and were not those of
+signoff/pending (run record r36 takes this up). The
 slacks, areas, powers, antenna ratios and marker counts above are the
 ones that runs r33 and r34 gave. The skew check's shift figure read
 1.002 ns, where run r34's read 1.001 ns, and the run times differ.

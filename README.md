@@ -39,10 +39,26 @@ the mutants' 'tool:' row alone, as release 1.2's did, with setup
 +0.102 ns, hold +0.020 ns, no DRC marker and LVS clean (r34). On the final
 streams the antenna check passes with ratios up to 200.4 in the slice and
 202 at the top, where release 1.2's top read up to 833, and the
-TopMetal check finds no marker. The top's crossing-pair skew miss stands
-as before. Run r35 rebuilt both levels with `make signoff` from an empty
-build folder on commit 7fbe6ce, and both sign-offs wrote the same figures.
-Release 1.2 below is still the last release; run records r33 to r35 give
+TopMetal check finds no marker. Run r35 rebuilt both levels with `make
+signoff` from an empty build folder on commit 7fbe6ce, and both
+sign-offs wrote the same figures. On those layouts (runs r33 to r35) the
+top's skew check missed by more than release 1.2: shift phase clk_shift3
+1.001 to 1.002 ns against 0.8 ns, and +0.497 ns on the clk_core to
+clk_cfg crossing pairs.
+
+The last ECO round now sets clk_cfg against the shift phase 3 group and
+against clk_core on each pass's extraction, with buffers at the cfg clock
+mux's shift and functional inputs (flow/scripts/eco_last.tcl). Run r36
+built it from an empty build folder on commit 1a296ac. The slice's sign-off repeats run
+r35's (SIGNOFF PASS, setup +0.327 ns, hold +0.076 ns). At the top, the
+last round read the clk_cfg registers inside the phase 3 group's 0.607 ns
+and the crossing pairs at -0.403 to +0.257 ns on its own extraction. The
+skew check, the top's sign-off and the other project checks had not yet
+read run r36's final top at this commit: signoff/pending lists both skew
+misses with run r35's figures, and the last top signed off is run r35's
+(commit 7fbe6ce, SIGNOFF OPEN on the mutants' 'tool:' row).
+
+Release 1.2 below is still the last release; run records r33 to r36 give
 the figures.
 
 ## Release 1.2
@@ -78,7 +94,7 @@ at commit 79e6039.
 ## Targets and results
 
 Every figure below comes from release 1.2's build, run r32 on commit
-a9a2d01.
+a9a2d01, but for the current flow's skew in the skew row.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -93,7 +109,7 @@ a9a2d01.
 | Bench | all runs pass, under 40 s | all pass, gate-level runs included; the top's runs took 77 s and the slice's 41 s in sign-off beside other work (over, open) | r32, a9a2d01 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r32, a9a2d01 |
 | Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.39% and 98.24% | r32, a9a2d01 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.789 ns, shift phases 0.685 to 0.738 ns; crossing pairs clk_core to clk_cfg -0.411 ns (miss, open); slice 0.532 ns | r32, a9a2d01 |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.789 ns, shift phases 0.685 to 0.738 ns; crossing pairs clk_core to clk_cfg -0.411 ns (miss, open); slice 0.532 ns. The current flow's top (r35, 7fbe6ce): shift phase clk_shift3 1.002 ns and crossing pairs +0.497 ns (both misses, open) | r32, a9a2d01; r35, 7fbe6ce |
 | Hold buffers | under 10% of cell area | slice 4.10%, top 6.34% | r32, a9a2d01 |
 | Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.418% and 0.380% at 158.4 mW | r32, a9a2d01 |
 | DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r32, a9a2d01 |
@@ -115,8 +131,10 @@ Open, each with its figure in signoff/pending where sign-off reads it:
 
 - the top's mutant bar, 24 of 30, with a proof for each survivor (a
   'tool:' row);
-- the top's skew check on the clk_core to clk_cfg crossing pairs, -0.411 ns
-  against 0.3 ns, left by the ECO rounds' useful-skew and balance buffers;
+- the top's skew check on the clk_core to clk_cfg crossing pairs against
+  0.3 ns: release 1.2 -0.411 ns, current flow +0.497 ns (run r35), and the
+  shift phase clk_shift3 at 1.002 ns against 0.8 ns on the current flow
+  (run r35; release 1.2 met it), both in signoff/pending;
 - the bench's run time against 40 s: the top's nine runs took 77 s and the slice's
   seven 41 s in run r32's sign-offs, beside other work;
 - RR-12's case passes on the RTL before its fix as well, so the bench does
