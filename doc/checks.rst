@@ -391,12 +391,14 @@ antenna      final top stream, r34       40 markers of 200 to 202 on Metal2 to  
                                          TopMetal2, within 220
 topmetal     final top stream, r34       no marker, TM2.bR and its unshielded form   PASS
                                          included
-skew         final top, slice registers  shift phase clk_shift3 1.002 ns against     FAIL
-             included, r35               0.8 ns; crossing pairs clk_core to
-                                         clk_cfg +0.497 ns against 0.3 ns
+skew         final top, slice registers  clk_core 0.753 ns, shift phases 0.606 to    FAIL
+             included, r36               0.702 ns, clk_cfg 0.156 ns against 0.8
+                                         ns; crossing pairs clk_core to clk_cfg
+                                         +0.396 ns against 0.3 ns
 ===========  ==========================  ==========================================  ======
 
-The current flow's skew row is run r35's. Both figures are worse than
-release 1.2's, and each stands in signoff/pending. The last ECO round sets clk_cfg against the
-phase 3 group and clk_core since commit 1a296ac; the skew check has not
-yet read a final top built with it (run record r36).
+The current flow's skew row is run r36's, on commit 1a296ac, whose last
+ECO round sets clk_cfg against the phase 3 group and clk_core. Its
+crossing-pair figure stands in signoff/pending. Runs r33 to r35, before
+that round, read shift phase clk_shift3 at 1.001 to 1.002 ns and the
+pairs at +0.497 ns.

@@ -103,15 +103,48 @@ and one more would read 0.394 ns by the plan's own count. The third pass read
 setup -0.148 ns at the slow corner and hold +0.017 ns at the fast one, and
 the closing ECO read -0.058 ns and +0.021 ns before its edits.
 
+The closing ECO added 13 buffers in free sites, and its own extraction
+read setup +0.056 ns at the slow corner and hold +0.021 ns at the fast
+one. The top's stages from the last round to the stream took 3,514 s.
+
 The slice's stages and sign-off gave run r35's figures: SIGNOFF PASS,
 setup +0.327 ns, hold +0.076 ns, cell area 495,255 um2, and
 runs/signoff.csv came out unchanged.
 
+Checks on the final top
+=======================
+
+``make check-skew-top`` on the final databases with the finish stage's
+slow extraction, as ``make signoff`` runs it:
+
+.. code-block:: text
+
+   mode   clock        sinks  min ns  max ns  skew ns  limit
+   func   clk_cfg        297   5.562   5.718    0.156   0.80
+   func   clk_core      8283   5.392   6.145    0.753   0.80
+   func   clk_test        69   1.155   1.461    0.306   0.80
+   shift  clk_shift0    3740   4.774   5.476    0.702   0.80
+   shift  clk_shift1    1581  14.397  15.047    0.650   0.80
+   shift  clk_shift2    1961  24.268  24.969    0.701   0.80
+   shift  clk_shift3    1298  34.016  34.622    0.606   0.80
+   shift  clk_test        69   1.155   1.461    0.306   0.80
+   func   clk_core/clk_cfg 497 crossing paths, worst skew +0.396 ns (u_config/g_finger[6].position[9]$_DFF_P_/Q to u_config/finger_position[27]$_DFF_PN0_/D), limit 0.30
+   SKEW FAIL  clk_core against clk_cfg: +0.396 ns on u_config/g_finger[6].position[9]$_DFF_P_/Q to u_config/finger_position[27]$_DFF_PN0_/D
+
+Every domain and shift phase is within 0.8 ns again, shift phase 3 at
+0.606 ns where runs r33 to r35 read 1.001 to 1.002 ns. The crossing pairs
+read +0.396 ns, within release 1.2's -0.411 ns but over 0.3 ns, and stand
+in signoff/pending. The slice's own run read 0.606 ns. The same session ran
+``make check-topmetal-top`` (PASS, no marker, TM2.bR and its unshielded
+form included, 122 s) and the hold-buffer checks (slice 3.99%, top 6.43%,
+PASS).
+
 Not done
 ========
 
-At the commit that records this run, the top's closing ECO, finish and
-stream were still running, so the skew check, the top's sign-off and the
-other project checks had not read run r36's final top. signoff/pending
-keeps both skew misses with run r35's figures, and the last top signed off
-is run r35's (commit 7fbe6ce).
+At the commit that records this run, the top's sign-off, the MBIST
+simulation, the antenna, scan and shift IR checks on the final top were
+still running; flat timing waits for the sign-off's extraction (its first
+call, ahead of it, failed on the missing files). So run r36's top is not
+signed off, and the last top signed off is run r35's (commit 7fbe6ce,
+SIGNOFF OPEN on the mutants' 'tool:' row), with the skew misses above.

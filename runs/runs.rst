@@ -93,4 +93,5 @@ r35   srch_top    closing ECO    +0.102  0        +0.020  --        0 *   --    
 r35   srch_top    sign-off       +0.102  0        +0.020  --        0     1,003,222  r35_rebuild.rst
 r36   srch_slice  sign-off       +0.327  0        +0.076  0         0     495,255    r36_cfg_centring.rst
 r36   srch_top    last ECO       -0.148  -0.148   +0.017  --        --    --         r36_cfg_centring.rst
+r36   srch_top    closing ECO    +0.056  0        +0.021  --        --    --         r36_cfg_centring.rst
 ====  ==========  =============  ======  =======  ======  ========  ====  =========  =============================

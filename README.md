@@ -50,13 +50,15 @@ The last ECO round now sets clk_cfg against the shift phase 3 group and
 against clk_core on each pass's extraction, with buffers at the cfg clock
 mux's shift and functional inputs (flow/scripts/eco_last.tcl). Run r36
 built it from an empty build folder on commit 1a296ac. The slice's sign-off repeats run
-r35's (SIGNOFF PASS, setup +0.327 ns, hold +0.076 ns). At the top, the
-last round read the clk_cfg registers inside the phase 3 group's 0.607 ns
-and the crossing pairs at -0.403 to +0.257 ns on its own extraction. The
-skew check, the top's sign-off and the other project checks had not yet
-read run r36's final top at this commit: signoff/pending lists both skew
-misses with run r35's figures, and the last top signed off is run r35's
-(commit 7fbe6ce, SIGNOFF OPEN on the mutants' 'tool:' row).
+r35's (SIGNOFF PASS, setup +0.327 ns, hold +0.076 ns). The top's skew
+check on run r36's final top reads every domain and shift phase within
+0.8 ns again (clk_core 0.753 ns, shift phases 0.606 to 0.702 ns) and the
+crossing pairs at +0.396 ns against 0.3 ns, still a miss, in
+signoff/pending. The closing ECO's own extraction reads setup +0.056 ns
+and hold +0.021 ns; the TopMetal and hold-buffer checks pass on it. Its
+sign-off and the other project checks had not ended at this commit, so
+the last top signed off is run r35's (commit 7fbe6ce, SIGNOFF OPEN on the
+mutants' 'tool:' row), whose skew misses are above.
 
 Release 1.2 below is still the last release; run records r33 to r36 give
 the figures.
@@ -109,7 +111,7 @@ a9a2d01, but for the current flow's skew in the skew row.
 | Bench | all runs pass, under 40 s | all pass, gate-level runs included; the top's runs took 77 s and the slice's 41 s in sign-off beside other work (over, open) | r32, a9a2d01 |
 | Mutants | 26 of 30, 14 of 20 | slice 26 and 17; top 24 and 15 (open; every top survivor shown by a formal proof to change no output) | r32, a9a2d01 |
 | Coverage | 90% lines and branches | slice 99.40% lines, 97.41% branches; top 99.39% and 98.24% | r32, a9a2d01 |
-| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.789 ns, shift phases 0.685 to 0.738 ns; crossing pairs clk_core to clk_cfg -0.411 ns (miss, open); slice 0.532 ns. The current flow's top (r35, 7fbe6ce): shift phase clk_shift3 1.002 ns and crossing pairs +0.497 ns (both misses, open) | r32, a9a2d01; r35, 7fbe6ce |
+| Skew | 0.8 ns a domain, 0.3 ns crossing pairs | top clk_core 0.789 ns, shift phases 0.685 to 0.738 ns; crossing pairs clk_core to clk_cfg -0.411 ns (miss, open); slice 0.532 ns. The current flow's top (r36, 1a296ac): clk_core 0.753 ns, shift phases 0.606 to 0.702 ns, crossing pairs +0.396 ns (miss, open) | r32, a9a2d01; r36, 1a296ac |
 | Hold buffers | under 10% of cell area | slice 4.10%, top 6.34% | r32, a9a2d01 |
 | Static IR | 1.2% top, 0.4% slice | slice 0.178% (VDD) and 0.151% (VSS) at 32.4 mW; top 0.418% and 0.380% at 158.4 mW | r32, a9a2d01 |
 | DRC, LVS | clean | slice 0 DRC, LVS clean; top 0 DRC, LVS clean | r32, a9a2d01 |
@@ -132,9 +134,7 @@ Open, each with its figure in signoff/pending where sign-off reads it:
 - the top's mutant bar, 24 of 30, with a proof for each survivor (a
   'tool:' row);
 - the top's skew check on the clk_core to clk_cfg crossing pairs against
-  0.3 ns: release 1.2 -0.411 ns, current flow +0.497 ns (run r35), and the
-  shift phase clk_shift3 at 1.002 ns against 0.8 ns on the current flow
-  (run r35; release 1.2 met it), both in signoff/pending;
+  0.3 ns: release 1.2 -0.411 ns, the current flow +0.396 ns (run r36);
 - the bench's run time against 40 s: the top's nine runs took 77 s and the slice's
   seven 41 s in run r32's sign-offs, beside other work;
 - RR-12's case passes on the RTL before its fix as well, so the bench does
